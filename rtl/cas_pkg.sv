@@ -6,6 +6,7 @@ package cas_pkg;
   localparam int TAG_W = 16;
   localparam int PORT_W = 2;
   localparam int ID_W = 7;
+  localparam int LANE_W = ADDR_W + 2 * DATA_W + TAG_W;
 
   // block structure
   localparam int NUM_PORTS = 4;
@@ -18,6 +19,15 @@ package cas_pkg;
   localparam int QIDX_W = 7;
   localparam int BANK_CREDITS = 24;
   localparam int BANK_ROUND_TRIP = 20;
+  localparam int CREDIT_W = 5;
+
+  // slice queues, ages and retries
+  localparam int INGRESS_DEPTH = 4;
+  localparam int EGRESS_QUOTA = 8;
+  localparam int STAMP_W = 10;
+  localparam int RETRY_W = 4;
+  localparam int BACKOFF_SHIFT_MAX = 3;
+  localparam int STAT_COUNTERS = 8;
 
   // settings and counter chain
   localparam int CFG_BACKOFF_W = 8;
@@ -27,7 +37,7 @@ package cas_pkg;
   localparam int STAT_DATA_W = 32;
 
   // scan chains, counted from the trial synthesis
-  localparam int SLICE_SCAN_CHAINS = 12;
+  localparam int SLICE_SCAN_CHAINS = 14;
   localparam int TOP_SCAN_CHAINS = 4;
   localparam int SCAN_CHAINS = NUM_SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
