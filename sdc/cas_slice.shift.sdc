@@ -1,0 +1,22 @@
+set sdc_dir [file dirname [info script]]
+
+# shift clock
+create_clock -name scan_clk -period 10000 [get_ports core_clk]
+
+set_clock_uncertainty -setup 38 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+source [file join $sdc_dir grade.sdc]
+
+# every flop shifts, and every clock gate is held open by its test enable.
+set scan_free 0
+set_case_analysis 1 [get_ports scan_en]
+
+# the functional pins keep their budgets against the shift clock, and the scan pins take the top's 2.5 ns
+# and 50 ps for its port buffer
+set core_side scan_clk
+set scan_budget 2550
+source [file join $sdc_dir cas_slice.ports.sdc]
