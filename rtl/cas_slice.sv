@@ -1,7 +1,7 @@
 module cas_slice
   import cas_pkg::*;
 #(
-  parameter int TABLE_DEPTH = 32
+  parameter int TABLE_DEPTH = 26
 ) (
   input  logic                         core_clk,
   input  logic                         core_rst_n,

@@ -27,19 +27,50 @@ module slice_stats
 );
 
   logic [STAT_DATA_W-1:0] counter [STAT_COUNTERS];
+  logic [1:0]             event_now [STAT_COUNTERS];
   logic [1:0]             increment [STAT_COUNTERS];
+  logic                   event_any;
+  logic                   increment_any;
+  logic                   event_clk;
   logic                   here;
   logic                   chain_clk;
 
   // counter order follows the register map
-  assign increment[0] = accept_count;
-  assign increment[1] = {1'b0, issue_now};
-  assign increment[2] = {1'b0, nack_valid};
-  assign increment[3] = {1'b0, rsp_done};
-  assign increment[4] = {1'b0, retry_now};
-  assign increment[5] = {1'b0, credit_wait};
-  assign increment[6] = {1'b0, table_full};
-  assign increment[7] = {1'b0, queue_full};
+  assign event_now[0] = accept_count;
+  assign event_now[1] = {1'b0, issue_now};
+  assign event_now[2] = {1'b0, nack_valid};
+  assign event_now[3] = {1'b0, rsp_done};
+  assign event_now[4] = {1'b0, retry_now};
+  assign event_now[5] = {1'b0, credit_wait};
+  assign event_now[6] = {1'b0, table_full};
+  assign event_now[7] = {1'b0, queue_full};
+
+  // events are registered before counting, because the handshakes behind them arrive late in the cycle
+  always_comb begin
+    event_any = 1'b0;
+    increment_any = 1'b0;
+    for (int index = 0; index < STAT_COUNTERS; index++) begin
+      event_any = event_any | (event_now[index] != 2'd0);
+      increment_any = increment_any | (increment[index] != 2'd0);
+    end
+  end
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (~rst_n | event_any | increment_any),
+    .test_enable (test_enable),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    for (int index = 0; index < STAT_COUNTERS; index++) begin
+      if (!rst_n) begin
+        increment[index] <= 2'd0;
+      end else begin
+        increment[index] <= event_now[index];
+      end
+    end
+  end
 
   for (genvar index = 0; index < STAT_COUNTERS; index++) begin : g_counter
     logic                   counter_clk;

@@ -1,0 +1,90 @@
+.PHONY: floorplan place picture equivalence FORCE
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export SIGNOFF_SDC_DIR ?= /opt/signoff
+export TOOL_THREADS
+
+export LIB_FILES = $(SS_LIB_FILES)
+export MACRO_LIB_FILES DONT_USE_CELLS
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# a stage reruns when the content of its inputs changes: each .sum holds their hashes
+content_sum = { sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new && \
+              if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+floorplan: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-floorplan
+place: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-place
+picture: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-picture
+synth: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-synth
+equivalence: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-equivalence
+floorplan-% place-% picture-% synth-% equivalence-%: ; $(MAKE) --no-print-directory LEVEL=$* level-$(firstword $(subst -, ,$@))
+
+ifdef LEVEL
+include flow/$(LEVEL).mk
+
+# library lists and dont-use of the grade set-up, which its own rule writes
+include $(BUILD)/grade/libs.mk
+
+B := $(BUILD)/$(LEVEL)
+export LEVEL_DIR = $(B)
+export SDC_FILE ?= sdc/$(LEVEL).func.sdc
+export RTL_LIST = $(B)/rtl.f
+export SYNTH_NETLIST = $(B)/synth.v
+export SYNTH_STAGES = $(B)/synth_stages
+export SYNTH_BLACKBOXES ?=
+STAGE_COMMON = flow/$(LEVEL).mk flow/flow.mk flow/open.tcl tools/tools.mk $(wildcard sdc/*.sdc)
+LEVEL_VARS = SDC_FILE LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS SC_LEF ADDITIONAL_LEFS
+
+$(B) $(B)/logs $(B)/reports:
+	mkdir -p $@
+
+# sources
+$(B)/rtl.f: FORCE | $(B)
+	@python3 -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith(("model/", "tb/"))))' $(DESIGN_JSON) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# synthesis
+$(B)/synth.sum: $(B)/rtl.f FORCE
+	@$(call content_sum,$(B)/rtl.f $$(cat $(B)/rtl.f) tools/synth.tcl tools/tools.mk $(wildcard sdc/*.sdc),$(LEVEL_VARS) DESIGN_NAME SYNTH_BLACKBOXES)
+$(B)/synth.v: $(B)/synth.sum | $(B)/logs
+	$(call synthesize,$(B)/synth.v,$(B)/logs/synth)
+level-synth: $(B)/synth.v
+
+# layout stages, each from the checkpoint of the one before
+define layout_stage_rule
+$(B)/$(1).sum: $(B)/$(2).sum FORCE
+	@$$(call content_sum,$(B)/$(2).sum flow/$(3).tcl $(STAGE_COMMON),$(LEVEL_VARS) $(FLOW_VARS))
+$(B)/$(1).odb: $(B)/$(1).sum | $(B)/$(4) $(B)/logs $(B)/reports
+	$$(call layout_stage,flow/$(3).tcl,$(B)/logs/$(1).log)
+endef
+$(eval $(call layout_stage_rule,1_floorplan,synth,floorplan,synth.v))
+$(eval $(call layout_stage_rule,2_pdn,1_floorplan,pdn,1_floorplan.odb))
+$(eval $(call layout_stage_rule,3_scan_swap,2_pdn,scan_swap,2_pdn.odb))
+$(eval $(call layout_stage_rule,4_global_place,3_scan_swap,global_place,3_scan_swap.odb))
+$(eval $(call layout_stage_rule,5_scan_stitch,4_global_place,scan_stitch,4_global_place.odb))
+$(eval $(call layout_stage_rule,6_detail_place,5_scan_stitch,detail_place,5_scan_stitch.odb))
+
+# reports and the placed DEF
+$(B)/placed.sum: $(B)/6_detail_place.sum FORCE
+	@$(call content_sum,$(B)/6_detail_place.sum flow/report.tcl $(STAGE_COMMON),$(LEVEL_VARS))
+$(B)/placed.def: $(B)/placed.sum | $(B)/6_detail_place.odb
+	$(call layout_stage,flow/report.tcl,$(B)/logs/report.log)
+
+# picture from the DEF in OpenROAD, which has the viewer
+$(B)/picture.sum: $(B)/placed.sum FORCE
+	@$(call content_sum,$(B)/placed.sum flow/picture.tcl,)
+$(B)/placed.png: $(B)/picture.sum | $(B)/placed.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(B)/placed.def IMAGE_FILE=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(B)/logs/picture.log 2>&1 || { tail -20 $(B)/logs/picture.log; exit 1; }
+
+# equivalence of the placed netlist with the rtl
+$(B)/equivalence.log: $(B)/placed.def $(B)/synth.v
+	$(call equivalence,$(B)/placed.v,$(realpath $(B))/equivalence.log)
+
+level-floorplan: $(B)/2_pdn.odb
+level-place: $(B)/placed.def $(B)/placed.png
+level-picture: $(B)/placed.png
+level-equivalence: $(B)/equivalence.log
+endif
