@@ -1,0 +1,181 @@
+module return_xbar
+  import cas_pkg::*;
+#(
+  parameter int unsigned PORT = 0
+) (
+  input  logic                              core_clk,
+  input  logic                              pin_rst_n,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  input  logic [NUM_SLICES-1:0]             slice_valid,
+  input  logic [NUM_SLICES-1:0][PORT_W-1:0] slice_port,
+  input  logic [NUM_SLICES-1:0][DATA_W-1:0] slice_data,
+  input  logic [NUM_SLICES-1:0][TAG_W-1:0]  slice_tag,
+  output logic [NUM_SLICES-1:0]             grant,
+
+  output logic                              rsp_valid,
+  input  logic                              rsp_ready,
+  output logic [DATA_W-1:0]                 rsp_data,
+  output logic [TAG_W-1:0]                  rsp_tag
+);
+
+  localparam int SLICE_W = $clog2(NUM_SLICES);
+  localparam int RSP_W = DATA_W + TAG_W;
+  localparam int DEPTH = 4;
+  localparam int INDEX_W = $clog2(DEPTH);
+
+  logic [NUM_SLICES-1:0]         request;
+  logic [SLICE_W-1:0]            priority_slice;
+  logic [SLICE_W-1:0]            candidate;
+  logic [SLICE_W-1:0]            first;
+  logic [SLICE_W-1:0]            second;
+  logic                          first_found;
+  logic                          second_found;
+  logic                          room_one;
+  logic                          room_two;
+  logic                          take_first;
+  logic                          take_second;
+  logic [RSP_W-1:0]              first_rsp;
+  logic [RSP_W-1:0]              second_rsp;
+
+  logic                          out_valid;
+  logic                          out_free;
+  logic                          from_queue;
+  logic                          bypass;
+  logic                          out_load;
+  logic                          out_next;
+  logic                          out_clk;
+
+  logic [DEPTH-1:0][RSP_W-1:0]   queue;
+  logic [INDEX_W-1:0]            read_index;
+  logic [INDEX_W-1:0]            write_index;
+  logic [INDEX_W-1:0]            write_after;
+  logic [INDEX_W:0]              count;
+  logic [INDEX_W:0]              count_next;
+  logic                          write_one;
+  logic                          write_two;
+  logic [RSP_W-1:0]              write_one_rsp;
+  logic [INDEX_W+1:0]            space_next;
+
+  // up to two slices a cycle that hold a response for this port, round-robin
+  always_comb begin
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      request[slice] = slice_valid[slice] && (slice_port[slice] == PORT_W'(PORT));
+    end
+  end
+
+  always_comb begin
+    first_found = 1'b0;
+    second_found = 1'b0;
+    first = '0;
+    second = '0;
+    for (int offset = 0; offset < NUM_SLICES; offset++) begin
+      candidate = priority_slice + SLICE_W'(offset);
+      if (request[candidate] && !first_found) begin
+        first_found = 1'b1;
+        first = candidate;
+      end else if (request[candidate] && !second_found) begin
+        second_found = 1'b1;
+        second = candidate;
+      end
+    end
+  end
+
+  // Room is registered so that the port's ready input never reaches the slices in the same cycle.
+  assign take_first = first_found & room_one;
+  assign take_second = second_found & room_two & take_first;
+
+  always_comb begin
+    grant = '0;
+    if (take_first) begin
+      grant[first] = 1'b1;
+    end
+    if (take_second) begin
+      grant[second] = 1'b1;
+    end
+  end
+
+  assign first_rsp = {slice_tag[first], slice_data[first]};
+  assign second_rsp = {slice_tag[second], slice_data[second]};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      priority_slice <= '0;
+    end else if (take_second) begin
+      priority_slice <= second + 1'b1;
+    end else if (take_first) begin
+      priority_slice <= first + 1'b1;
+    end
+  end
+
+  // output register, loaded from the queue or straight from the first grant
+  assign out_free = ~out_valid | rsp_ready;
+  assign from_queue = out_free & (count != '0);
+  assign bypass = out_free & (count == '0) & take_first;
+  assign out_load = from_queue | bypass;
+  assign out_next = (out_valid & ~rsp_ready) | out_load;
+
+  clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (out_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    {rsp_tag, rsp_data} <= from_queue ? queue[read_index] : first_rsp;
+  end
+
+  assign rsp_valid = out_valid;
+
+  // queue behind the output register, in arrival order
+  assign write_one = bypass ? take_second : take_first;
+  assign write_two = take_second & ~bypass;
+  assign write_one_rsp = bypass ? second_rsp : first_rsp;
+  assign write_after = write_index + 1'b1;
+  assign count_next = count + (INDEX_W + 1)'(write_one) + (INDEX_W + 1)'(write_two) - (INDEX_W + 1)'(from_queue);
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic             slot_load;
+    logic             slot_clk;
+    logic [RSP_W-1:0] entry;
+
+    assign slot_load = (write_one && (write_index == INDEX_W'(slot))) || (write_two && (write_after == INDEX_W'(slot)));
+
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (slot_load | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry <= (write_index == INDEX_W'(slot)) ? write_one_rsp : second_rsp;
+    end
+
+    assign queue[slot] = entry;
+  end
+
+  // Room assumes no drain in the next cycle, so two takes always fit.
+  assign space_next = (INDEX_W + 2)'(DEPTH) - (INDEX_W + 2)'(count_next) + (INDEX_W + 2)'(~out_next);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      count <= '0;
+      read_index <= '0;
+      write_index <= '0;
+      room_one <= 1'b0;
+      room_two <= 1'b0;
+    end else begin
+      out_valid <= pin_rst_n & out_next;
+      count <= count_next;
+      read_index <= read_index + INDEX_W'(from_queue);
+      write_index <= write_index + INDEX_W'(write_one) + INDEX_W'(write_two);
+      room_one <= space_next >= 1;
+      room_two <= space_next >= 2;
+    end
+  end
+
+endmodule
