@@ -20,13 +20,23 @@ place: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-place
 picture: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-picture
 synth: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-synth
 equivalence: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-equivalence
-floorplan-% place-% picture-% synth-% equivalence-%: ; $(MAKE) --no-print-directory LEVEL=$* level-$(firstword $(subst -, ,$@))
+views: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-views
+floorplan-% place-% picture-% synth-% equivalence-% views-%: ; $(MAKE) --no-print-directory LEVEL=$* level-$(firstword $(subst -, ,$@))
+
+# the top takes the slice's abstract and timing views, which the slice's own run writes
+$(addsuffix -cas_sequencer,floorplan place picture synth equivalence): views-cas_slice
 
 ifdef LEVEL
 include flow/$(LEVEL).mk
 
 # library lists and dont-use of the grade set-up, which its own rule writes
 include $(BUILD)/grade/libs.mk
+
+# hardened blocks are read as their views at the slow corner
+ifdef BLOCKS
+BLOCK_VIEWS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/$(block).lef $(BUILD)/$(block)/views/$(block).ss.lib)
+MACRO_LIB_FILES := $(filter %.lib,$(BLOCK_VIEWS))
+endif
 
 B := $(BUILD)/$(LEVEL)
 export LEVEL_DIR = $(B)
@@ -38,7 +48,7 @@ export SYNTH_BLACKBOXES ?=
 STAGE_COMMON = flow/$(LEVEL).mk flow/flow.mk flow/open.tcl tools/tools.mk $(wildcard sdc/*.sdc)
 LEVEL_VARS = SDC_FILE LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS SC_LEF ADDITIONAL_LEFS
 
-$(B) $(B)/logs $(B)/reports:
+$(B) $(B)/logs $(B)/reports $(B)/views:
 	mkdir -p $@
 
 # sources
@@ -47,25 +57,33 @@ $(B)/rtl.f: FORCE | $(B)
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # synthesis
-$(B)/synth.sum: $(B)/rtl.f FORCE
-	@$(call content_sum,$(B)/rtl.f $$(cat $(B)/rtl.f) tools/synth.tcl tools/tools.mk $(wildcard sdc/*.sdc),$(LEVEL_VARS) DESIGN_NAME SYNTH_BLACKBOXES)
+$(B)/synth.sum: $(B)/rtl.f $(BLOCK_VIEWS) FORCE
+	@$(call content_sum,$(B)/rtl.f $$(cat $(B)/rtl.f) tools/synth.tcl tools/tools.mk $(wildcard sdc/*.sdc) $(BLOCK_VIEWS),$(LEVEL_VARS) DESIGN_NAME SYNTH_BLACKBOXES)
 $(B)/synth.v: $(B)/synth.sum | $(B)/logs
 	$(call synthesize,$(B)/synth.v,$(B)/logs/synth)
 level-synth: $(B)/synth.v
 
+# stage scripts; a level may bring its own for a stage
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+PDN_TCL ?= flow/pdn.tcl
+SCAN_SWAP_TCL ?= flow/scan_swap.tcl
+GLOBAL_PLACE_TCL ?= flow/global_place.tcl
+SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
+DETAIL_PLACE_TCL ?= flow/detail_place.tcl
+
 # layout stages, each from the checkpoint of the one before
 define layout_stage_rule
 $(B)/$(1).sum: $(B)/$(2).sum FORCE
-	@$$(call content_sum,$(B)/$(2).sum flow/$(3).tcl $(STAGE_COMMON),$(LEVEL_VARS) $(FLOW_VARS))
+	@$$(call content_sum,$(B)/$(2).sum $(3) $(STAGE_COMMON),$(LEVEL_VARS) $(FLOW_VARS))
 $(B)/$(1).odb: $(B)/$(1).sum | $(B)/$(4) $(B)/logs $(B)/reports
-	$$(call layout_stage,flow/$(3).tcl,$(B)/logs/$(1).log)
+	$$(call layout_stage,$(3),$(B)/logs/$(1).log)
 endef
-$(eval $(call layout_stage_rule,1_floorplan,synth,floorplan,synth.v))
-$(eval $(call layout_stage_rule,2_pdn,1_floorplan,pdn,1_floorplan.odb))
-$(eval $(call layout_stage_rule,3_scan_swap,2_pdn,scan_swap,2_pdn.odb))
-$(eval $(call layout_stage_rule,4_global_place,3_scan_swap,global_place,3_scan_swap.odb))
-$(eval $(call layout_stage_rule,5_scan_stitch,4_global_place,scan_stitch,4_global_place.odb))
-$(eval $(call layout_stage_rule,6_detail_place,5_scan_stitch,detail_place,5_scan_stitch.odb))
+$(eval $(call layout_stage_rule,1_floorplan,synth,$(FLOORPLAN_TCL),synth.v))
+$(eval $(call layout_stage_rule,2_pdn,1_floorplan,$(PDN_TCL),1_floorplan.odb))
+$(eval $(call layout_stage_rule,3_scan_swap,2_pdn,$(SCAN_SWAP_TCL),2_pdn.odb))
+$(eval $(call layout_stage_rule,4_global_place,3_scan_swap,$(GLOBAL_PLACE_TCL),3_scan_swap.odb))
+$(eval $(call layout_stage_rule,5_scan_stitch,4_global_place,$(SCAN_STITCH_TCL),4_global_place.odb))
+$(eval $(call layout_stage_rule,6_detail_place,5_scan_stitch,$(DETAIL_PLACE_TCL),5_scan_stitch.odb))
 
 # reports and the placed DEF
 $(B)/placed.sum: $(B)/6_detail_place.sum FORCE
@@ -87,4 +105,20 @@ level-floorplan: $(B)/2_pdn.odb
 level-place: $(B)/placed.def $(B)/placed.png
 level-picture: $(B)/placed.png
 level-equivalence: $(B)/equivalence.log
+# clock tree, routing and finishing stages
+-include flow/backend.mk
+
+# abstract and timing views for the level above, one corner a session, since a session with several
+# corners loaded gives every view the slow corner's clock-to-output
+VIEW_STAGE ?= 6_detail_place
+VIEW_CORNERS ?= ss ff
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN_NAME).$(corner).lib)
+$(B)/views.sum: $(B)/$(VIEW_STAGE).sum FORCE
+	@$(call content_sum,$(B)/$(VIEW_STAGE).sum flow/views.tcl $(STAGE_COMMON),$(LEVEL_VARS) VIEW_STAGE)
+$(B)/views/$(DESIGN_NAME).lef: $(B)/views.sum | $(B)/$(VIEW_STAGE).odb $(B)/views $(B)/logs
+	VIEW_STAGE=$(VIEW_STAGE) VIEW_LEF=$@ $(call layout_stage,flow/views.tcl,$(B)/logs/views_lef.log)
+$(B)/views/$(DESIGN_NAME).%.lib: $(B)/views.sum | $(B)/$(VIEW_STAGE).odb $(B)/views $(B)/logs
+	VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* VIEW_LIB=$@ LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
+	    $(call layout_stage,flow/views.tcl,$(B)/logs/views_$*.log)
+level-views: $(B)/views/$(DESIGN_NAME).lef $(VIEW_LIBS)
 endif
