@@ -1,0 +1,121 @@
+CAS sequencer integration notes
+===============================
+
+The sequencer is delivered as one hardened block, ``cas_sequencer``, with
+the eight slices already placed inside it. These notes give the rules that
+the SoC around it must keep. The ports and registers are specified in the
+Interface document, and the port budgets in the Specification, Timing and
+the grade.
+
+Clocks
+------
+
+``core_clk`` enters in the middle of the north edge. The block has no clock
+divider of its own. The SoC's clock controller divides ``core_clk`` by two
+for its AXI4-Lite agents and gives the sequencer the divide phase on
+``axil_phase``, which a ``core_clk`` register samples on the west edge with
+a 600 ps input budget. ``axil_phase`` must be 1 in the ``core_clk`` cycle
+that ends one edge before each rising edge of the divided clock, and 0 in
+the cycle after. The sequencer's AXI clock edges then fall on the rising
+edges of the divided clock, and the AXI master on that clock meets the
+port's 1,100 ps budget. Only the rising edges matter. The sequencer's own
+``axil_clk`` is high for one ``core_clk`` pulse in two.
+
+The phase register has no reset, and neither reset stops ``axil_clk``. The
+clock controller must therefore toggle ``axil_phase`` from the start of
+``core_clk``, before the first AXI transfer, and keep toggling it through
+both resets. A missing or doubled phase stops or speeds up ``axil_clk`` and
+corrupts AXI transfers in progress.
+
+In scan shift mode, with ``scan_en`` at 1, the AXI clock gate passes every
+``core_clk`` pulse, and ``core_clk`` runs at 100 MHz.
+
+Resets
+------
+
+``core_rst_n`` is shared by the sequencer, the clusters and the banks, and
+must be low for at least eight ``core_clk`` edges. ``axil_rst_n`` resets only
+the AXI register port and must be low for at least 16 AXI clock edges.
+Either reset may be asserted alone, or both together, in any order. A core
+reset keeps the settings written over AXI. An AXI reset returns them to
+their reset values while traffic continues.
+
+Software can read STATUS bit 0 to learn whether the core logic is in reset.
+A counter read issued while it is 1 ends with SLVERR.
+
+Bank channel reset
+~~~~~~~~~~~~~~~~~~
+
+Each bank resets its end of the channel directly from ``core_rst_n``. While
+it samples ``core_rst_n`` low, it discards every request, sends no response
+and forgets the credits that it owes. The sequencer sends no request from
+the edge after E_a, where E_a is the first edge that samples ``core_rst_n``
+low. A lane that the bank executed before E_a stays executed, and its
+cluster, which is reset too, gets no response.
+
+Let E_d be the first edge that samples ``core_rst_n`` high again. The slices
+leave reset five edges after the banks and count credits from edge E_d+5,
+starting from none. The bank returns its 24 credits one a cycle, with
+``bankN_credit`` high at edges E_d+8 to E_d+31. A credit returned before
+E_d+5 is lost for good, and the slice then runs short of credits or stops.
+A credit that the bank drives at edge C can bring a request that the bank
+samples at C+4, so the first request after a reset arrives at E_d+12 at the
+earliest. From then on
+the bank returns one credit for each request that it consumed, at most one
+a cycle, and answers each request within 20 cycles of sampling it.
+
+Response drain
+--------------
+
+A cluster must take responses without waiting for a request to be
+accepted. ``clN_rsp_ready`` may be held low for a while, but it must not
+depend on ``clN_req_ready`` or on the acceptance of any lane.
+
+While one port's responses are held, the top keeps five of them, and each
+slice stops issuing that port's lanes once the port's eight egress slots
+are full. The other ports' lanes keep going. The held port's newly
+accepted lanes still take table entries and retry-queue indexes in the
+slices. If the cluster keeps offering lanes, they fill those resources.
+Once a slice's table or retry queue is full, it stops accepting lanes from
+every port until the held responses are taken. A cluster that holds its
+responses should therefore stop offering lanes too.
+
+Slice clock latency
+-------------------
+
+The slices are hardened with their own clock trees. The top's clock tree
+reaches each slice clock pin earlier than the band's clock gates by the
+slice's insertion delay less the band's, so that slice and band registers
+see the same latency. The mean latency of each slice's registers must be
+within 30 ps of the band's mean at SS and at FF. The slice's insertion
+delay is taken from its timing view at each corner. Its first clock trees
+gave 325 to 395 ps at SS, against about 50 ps below a band gate, so the
+slice pins lead the band gates by about 300 to 350 ps at SS.
+
+Scan
+----
+
+The block has 116 scan chains, 14 in each slice and four at the top, each
+of at most 700 flops. Chain c of slice s is on ``scan_in[s*14+c]`` and
+``scan_out[s*14+c]``, with its pins on the south edge beside the slice's
+bank pins. The top's chains are bits 112 to 115, on the east edge. Each scan
+flop inverts, so a chain with an odd number of flops returns the inverted
+pattern. ``scan_en`` must be 0 in functional operation.
+
+Power
+-----
+
+The supplies are VDD and VSS, fed from bumps on M9. The block expects bump
+sites at x = 20 + 20k um and y = 20 + 40j um from the lower left corner,
+VDD for even k and VSS for odd k, so that each supply has a site every
+40 um in both directions. Of the 2% static drop allowed on each rail, 1.5%
+is used at the top, from the bumps to the slice pins, and 0.5% inside the
+slices. Each SRAM macro is counted at 3 mW.
+
+Hand-off
+--------
+
+The block is delivered with its GDS, LEF, Liberty views of each corner,
+netlist, SPEF, SDC of each mode, and the grade set-up script, with the
+clock-layer and idle-power reports. The slice's own views are included for
+the top's flat timing.

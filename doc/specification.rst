@@ -1,0 +1,1361 @@
+CAS sequencer specification
+===========================
+
+The CAS sequencer executes 64-bit compare-and-swap lanes from the four
+cluster ports of a GPU shader cluster at the owner L2 bank of each address.
+Eight identical slices, one per bank, keep the lanes of every address in
+order of arrival, hold the lanes that meet a busy line and retry only the
+oldest lane of each address. A shared top holds the request and return
+crossbars, the AXI4-Lite register port and the clock and reset distribution.
+
+The block is implemented in the ASAP7 PDK and closes at 800 MHz on an
+automotive grade set-up (SS, 0.63 V, 100 C, 5% OCV and a 4% late aging
+derate). The plan counts about 208,000 placed standard cells and 32 SRAM
+macros. What is seen at the ports and registers is specified in the
+Interface document, and the rules for the SoC around the block are in the
+Integration notes.
+
+Levels and names
+----------------
+
+The level, clock and mode names are fixed, because the sign-off
+configuration and the locked limits use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells
+   * - top
+     - ``cas_sequencer``
+     - 1
+     - 16,000 of its own planned, 19,956 with 3,358 flops in the trial
+       synthesis
+   * - slice, hardened
+     - ``cas_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - 24,000 planned, 27,699 with 8,799 flops in the latest trial
+       synthesis, and four macros
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``core_clk``
+     - port ``core_clk``
+     - 1.25 ns
+     - func
+   * - ``axil_clk``
+     - output of the AXI clock gate, every second ``core_clk`` pulse
+     - 2.5 ns
+     - func
+   * - ``scan_clk``
+     - port ``core_clk``
+     - 10 ns
+     - shift
+
+The slice is instantiated with its default ``TABLE_DEPTH`` of 32 and no
+parameter override, and it elaborates for depths of 16 to 48. Shared widths
+and depths are in the package ``cas_pkg``. Bank N is served by
+``u_sliceN``, and the owner slice of a lane is ``addr[8:6]``.
+
+Function
+--------
+
+Lanes and responses
+~~~~~~~~~~~~~~~~~~~
+
+A lane carries a 40-bit address, a 64-bit compare value, a 64-bit swap
+value and a 16-bit tag, 184 bits in all. The bank reads the 64-bit word at
+the address, writes the swap value if the word equals the compare value,
+and returns the old word. The sequencer returns that old word and the
+lane's tag on the lane's own cluster port, whether the compare matched or
+not, and the cluster tells success from the returned value. A bank may
+instead answer with a NACK when the line is busy, and the lane is then
+retried.
+
+Two lanes have the same address when all 40 address bits are equal. The
+sequencer does not interpret the address beyond that comparison and the
+owner bank field ``addr[8:6]``.
+
+Each cluster port accepts at most one lane a cycle. Each slice accepts at
+most two lanes a cycle from the request crossbar and issues at most one CAS
+a cycle to its bank. Responses of one port can return in any order, and the
+tags tell them apart.
+
+Ordering
+~~~~~~~~
+
+A lane's age is its order of acceptance at its slice. Of two lanes accepted
+by a slice in the same cycle, the one on ``req0_`` is older than the one on
+``req1_``. Lanes of one port to one slice keep the port's order, because
+the port queue and the crossbar are in order. Lanes of two ports to the
+same address take the order in which the request crossbar grants them,
+which is not specified further.
+
+Every lane in a slice belongs to the chain of its address, with the oldest
+lane at the head. Only the head of a chain is ever at the bank. A lane to an
+address that already has a table entry links behind the chain's tail and
+waits. A successful CAS retires the head, its old value is returned, and
+the next lane of the chain becomes the head.
+
+A NACKed head stays the head and retries after its backoff. The
+requirements state both that a NACKed lane links behind its address's tail
+and that no lane passes an older lane to its address. With a chain of head
+H and waiting lane W, moving a NACKed H behind W would let W reach the bank
+first. The sequencer therefore reads the NACK rule as follows. Ordering
+wins, so a NACKed head keeps its place. When no other lane waits, the NACKed
+lane is both head and tail, and the next lane of its address links behind
+it, which is the case the requirements describe. As a result, lanes of one
+address reach the bank in their slice acceptance order, one per bank round
+trip. One CAS a cycle per slice holds for lanes of distinct addresses.
+
+Backoff and age
+~~~~~~~~~~~~~~~
+
+A head that receives its r-th NACK (r counts to 15 and then saturates)
+waits
+
+   b = min(255, BACKOFF << min(r - 1, 3))
+
+``core_clk`` cycles, where BACKOFF is the register of that name. The first
+NACK therefore waits BACKOFF, the second twice, the third four times and
+every later one eight times as long, up to 255. A NACK that the slice
+samples at edge R loads the backoff at R+1, and the head is eligible in the
+cycle after edge R+1+b. Its retry reaches the bank, which samples it, at
+edge R+5+b at the earliest. A waiting head whose backoff has expired is a
+retry head. A backoff already counting keeps its count when BACKOFF is
+written. The retry count is cleared when the head changes.
+
+A head is aged when more than AGE_LIMIT cycles have passed since its table
+cycle. The issue arbiter takes the fresh lane first, unless the oldest
+eligible retry head is aged. Retry heads go oldest first.
+
+Throughput
+~~~~~~~~~~
+
+The request crossbar grants up to two of the four ports a cycle to one
+slice, so a port waits only when three or more ports want the same slice.
+A behavioural model of this arbitration accepted 98.5% of offered lanes per
+port with uniformly random banks at full load, against 82% with one lane a
+slice.
+
+A slice issues one CAS a cycle while it holds a bank credit and a free
+egress slot for the lane's port. A slot is held for about 27 cycles at the
+longest bank round trip, so each port can issue at most eight CAS in 27
+cycles (0.30 a cycle) in one slice. Four ports that share a slice evenly
+keep it issuing every cycle. When the ports of successive lanes are drawn
+at random, the busiest port can reach its quota, and the slice then loses
+issue cycles.
+
+Pipeline
+--------
+
+A lane to an idle address, without contention, passes these registers.
+Edge t is the ``core_clk`` edge at which the cluster port accepts the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register written
+     - Work in the cycle before the edge
+   * - t
+     - port queue (top)
+     - lane accepted, owner slice decoded from ``addr[8:6]``
+   * - t+1
+     - slice ingress queue
+     - request crossbar grant and lane select
+   * - t+2
+     - table lane register and match vector
+     - address compared with every registered table entry
+   * - t+3
+     - table entry, macros A to C, fresh register
+     - entry allocated or lane linked, with the bypass of the last write,
+       and one bank response applied
+   * - t+4
+     - issue register
+     - fresh lane or retry head chosen, credit and egress slot taken
+   * - t+5
+     - bank request register
+     - request loaded, driven on ``bank_req_*`` in the next cycle
+
+The bank samples the request at edge t+6, so the path takes six cycles from
+acceptance, against the target of eight in Targets.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Content
+   * - ``port_ingress``
+     - ``u_port_ingress0`` to ``3``
+     - two-entry in-order queue at each cluster port (head and spare), owner
+       slice decode, registered ``clN_req_ready``
+   * - ``request_xbar``
+     - ``u_request_xbar0`` to ``7``
+     - two 4:1 lane selects above slice N, and the request arbiter
+       (``u_arbiter``)
+   * - ``return_xbar``
+     - ``u_return_xbar0`` to ``3``
+     - two-grant round-robin over the slices for one port, with a queue of
+       four and the output register at the port
+   * - ``axil_regs``
+     - ``u_axil_regs``
+     - AXI4-Lite slave on ``axil_clk``, the settings registers and the
+       counter read state
+   * - ``register_bridge``
+     - ``u_register_bridge``
+     - ``core_clk`` side of the register port: settings copies, counter read
+       launch and reply capture
+   * - ``axil_clock``
+     - ``u_axil_clock``
+     - phase register and the AXI clock gate ``u_gate``
+   * - ``reset_pipe``
+     - ``u_reset_pipe``
+     - core and AXI reset pipelines, and the source of STATUS
+
+Port queue
+~~~~~~~~~~
+
+Each cluster port has a two-lane in-order queue whose head is always in the
+same register. The lane's owner slice is decoded to a one-hot vector when
+the lane is captured. ``clN_req_ready`` is a register that is 1 when the
+core is out of reset, CTRL.enable is 1 and the spare entry will be empty
+after the edge. A port therefore keeps one lane a cycle while its head is
+taken every cycle. A head can be granted only by its own slice's arbiter.
+
+Request arbitration
+~~~~~~~~~~~~~~~~~~~
+
+Each slice has a two-grant round-robin arbiter over the four port heads
+that want it. A two-bit pointer names the port of highest priority, and
+the search runs from the pointer upward, modulo four. The first requester
+found is granted on ``req0_`` if ``req0_ready`` is 1, and the next one on
+``req1_`` if ``req1_ready`` is 1 and ``req0_`` was granted. After two
+grants the pointer moves to the port after the second, after one grant to
+the port after the first, and it stays where it is when nothing is granted.
+Three ports that load one slice then get two thirds of the cycles each.
+``req0_valid`` and ``req1_valid`` are driven only when granted, and the
+grant takes the head from its port queue at the next edge.
+
+The grant loop, from a port's head to a slice's arbiter and back to the
+port queue, is the top's longest path. The arbiters are the only cells of
+that loop besides the port control flops, so they are placed together in
+the middle of the band, and the lane selects of slice N above slice N.
+
+Return path
+~~~~~~~~~~~
+
+Each cluster port p has a two-grant round-robin arbiter over the eight
+slices that offer a response for p (``rsp_valid`` with ``rsp_port`` equal
+to p). Its three-bit pointer moves to the slice after the second one taken,
+or after the first when only one is taken. The grant is the slices'
+``rsp_ready[p]``, so ``rsp_ready`` depends combinationally on the slices'
+``rsp_valid`` and ``rsp_port`` and on top registers, never on
+``clN_rsp_ready``. Behind the arbiter the port has a queue of four
+responses and the output register, which is loaded from the queue or
+straight from the first grant when the queue is empty. Two registered room
+flags say whether one or two more responses fit, counted as if nothing
+leaves in the next cycle. A port sustains one response a cycle while
+``clN_rsp_ready`` is 1, and a stalled port holds five responses at the top.
+The four ports' arbiters are independent.
+
+Slice units
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Content
+   * - ``slice_ingress``
+     - queue of four lanes, two writes and one read a cycle, and the
+       registered readies
+   * - ``hot_table``
+     - ``TABLE_DEPTH`` entries with the chain of each hot address, the
+       compare, allocation and link, the bank response update, the age
+       order and the retry pick
+   * - ``retry_queue``
+     - 128 lane records over four two-port macros at one index, and a
+       128-bit free map
+   * - ``issue_arbiter``
+     - fresh register, retry candidate and issue register
+   * - ``bank_channel``
+     - credit register and counter, request register and response register
+   * - ``slice_egress``
+     - four response queues of eight, one per port, and the response
+       register to the return crossbar
+   * - ``slice_stats``
+     - the eight event counters and the counter chain register
+   * - ``sram_128x64_2p``
+     - wrapper of ``fakeregfile_128x64`` with one write and one read port a
+       cycle and gated macro clocks
+   * - ``clock_gate``
+     - wrapper of the ICG cell ``ICGx1_ASAP7_75t_R``
+
+Ingress
+~~~~~~~
+
+The ingress queue holds four lanes and takes ``req0_`` before ``req1_``.
+The table takes the queue's head in every cycle and never stalls, because
+the readies have already reserved room for every lane. Two room counters
+are kept in registers. Entry room is the number of free table entries less
+the lanes in the queue and the table's lane register, and index room is the
+number of free retry-queue indexes less the same lanes. Each accepted lane
+takes one of each. A lane that links returns its entry, and a freed entry
+or index returns one, counted a cycle after the table cycle.
+``req0_ready`` is 1 when one queue slot, one entry and one index are left
+after the cycle, and ``req1_ready`` when two of each are left, so
+``req1_ready`` implies ``req0_ready``. A full table therefore also stops
+lanes that would only link, because acceptance comes before the lookup.
+
+Address table
+~~~~~~~~~~~~~
+
+An entry holds the chain of one hot address in 135 flops. The bank id of a
+request is the entry's number, because only one lane of an address is at
+the bank at a time, and a response therefore finds its entry without a
+search.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - valid
+     - 1
+     - entry holds a chain
+   * - address
+     - 40
+     - the chain's address
+   * - head index
+     - 7
+     - retry-queue index of the head lane
+   * - head tag, head port
+     - 16, 2
+     - so that a response reads no macro
+   * - head stamp, head aged
+     - 10, 1
+     - age stamp of the head, and a sticky flag set when it is aged
+   * - in flight
+     - 1
+     - the head is at the bank
+   * - backoff
+     - 8
+     - down counter after a NACK, with a registered flag for nonzero
+   * - retries
+     - 4
+     - NACKs received by the head, saturating at 15
+   * - successor valid
+     - 1
+     - the successor fields hold the second lane
+   * - successor index, tag, port, stamp, aged
+     - 7, 16, 2, 10, 1
+     - the second lane of the chain
+   * - tail index
+     - 7
+     - last lane of the chain
+   * - tail is successor
+     - 1
+     - the chain has exactly two lanes
+
+A chain of one lane has no valid successor. A chain of two has a valid
+successor that is also the tail. From the third lane on, lanes are linked
+through macro D, in which the word at index q holds the lane after lane q.
+Beside the entries the table keeps the spare entry (the next free entry,
+chosen a cycle ahead), the entry written by the previous lane, the entry
+promoted in the previous cycle, the entry whose successor is being
+refilled, the age order of the heads (one bit for each pair of entries, 496
+at 32 entries) and the busy-cycle counter for the age stamps.
+
+Table cycle
+~~~~~~~~~~~
+
+The table handles one lane and at most one bank response a cycle. The
+lane's address is compared with every registered entry in the cycle before,
+while the lane moves from the ingress queue to the lane register. In the
+table cycle the hit vector is that registered match, masked with the
+entries that are still valid, or the entry written by the previous lane if
+the previous lane had the same address. The valid mask covers entries freed
+at the last edge, and the second term covers an entry allocated or linked at
+the last edge. No other bypass is needed, because an entry allocated at the
+last edge was the spare and invalid during the compare. A lane that hits no
+entry allocates the spare entry, becomes its head and goes to the fresh
+register.
+
+A lane L that hits entry e is linked as follows, where the response column
+is the bank response for e applied in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain before
+     - Response for e
+     - Result
+   * - head H alone
+     - none or NACK
+     - L becomes the successor and the tail
+   * - head H alone
+     - success
+     - H retires, L becomes the head and goes to the fresh register, and
+       the entry stays valid
+   * - H and successor S, S the tail
+     - none or NACK
+     - D[S] is written with L, and L becomes the tail
+   * - H and successor S, S the tail
+     - success
+     - S becomes the head, L becomes the successor and the tail, and D is
+       neither read nor written
+   * - H, S and more lanes up to tail T
+     - none or NACK
+     - D[T] is written with L, and L becomes the tail
+   * - H, S and more lanes up to tail T
+     - success
+     - S becomes the head, D is read at S to refill the successor, D[T] is
+       written with L, and L becomes the tail
+   * - successor refill in progress
+     - none
+     - D[T] is written with L, and L becomes the tail
+
+Without a lane, a success frees the entry of a lone head, makes S the only
+lane of a two-lane chain, or makes S the head and reads D at S for a longer
+chain. A NACK leaves the head in place, clears its in-flight flag, counts a
+retry, loads the backoff and releases the egress slot that its issue
+reserved. A retiring head's retry-queue index returns to the free map at the
+edge of its table cycle.
+
+When the head retires, the new head's port, tag and stamp come from the
+successor field, so the arbiter can check the egress slot of its port and
+its age at once. In the cycle after a retire with a longer chain, the
+successor fields are loaded from the D word, and tail is successor is set
+when the D word's index is the tail, unless a lane links in that cycle. The
+entry needs no successor during that cycle, because its new head is not at
+the bank and cannot retire, so the refill causes no stall.
+
+The only case in which a link write and the refill read would meet at one D
+index is the two-lane chain whose head retires while a lane links. That
+lane is loaded straight into the successor field, which is the same-cycle
+forward of the D write, and D is never read and written at one index at one
+edge.
+
+Issue
+~~~~~
+
+A lane that allocates an entry, or becomes the head of a retiring lone
+head's entry, is held in the fresh register and issued in the next cycle.
+Retry heads are picked a cycle ahead. In cycle t the table picks the oldest
+eligible head, macros A, B and C are read at its index, and the candidate
+register takes its entry, port and aged flag. In cycle t+1 the macro data
+meets the candidate, the arbiter decides, and the issue register is written
+at the end of the cycle. A candidate that is not issued is replaced by the
+next pick. A head is eligible in cycle t when its entry is valid, it is not
+in flight, its backoff is 0, it is not the fresh lane, it was not promoted
+in the previous cycle, it is not being issued in cycle t, and its port has a
+free egress slot.
+
+The fresh lane is ready when its port has a free slot and a credit is held.
+The candidate is ready under the same conditions. The candidate issues if it
+is ready and either aged or the fresh lane is not ready, and otherwise the
+fresh lane issues if it is ready. At most one lane issues a cycle. The issue
+sets the entry's in-flight flag, spends a credit and reserves an egress slot
+for the lane's port at the edge that writes the issue register. A fresh lane
+that is not issued becomes an ordinary retry head and is eligible from the
+next cycle.
+
+Age and order
+~~~~~~~~~~~~~
+
+A 10-bit busy-cycle counter advances in every cycle in which the slice holds
+a lane, and its clock is gated off while the slice is empty. A lane's stamp
+is the counter at its table cycle. Stamps are unique and increase in
+acceptance order, because one lane a cycle passes the table, and a head's
+age is the counter less its stamp, modulo 1024. A head or successor is
+marked aged, and stays aged, when its age exceeds AGE_LIMIT. A lane read
+back from D is checked once with a full compare. A lane that waits in D
+for more than 1024 cycles can look young when it is read and is then
+marked aged at most 1024 cycles later.
+
+The order of the heads is kept as one bit for each pair of entries. A head
+that comes from a new lane is younger than every other head. A promoted
+successor is ordered by stamp in the cycle after its promotion, head X being
+older than head Y when (stamp Y - stamp X) modulo 1024 lies in 1 to 511,
+and it is not eligible in that cycle. If wrapped stamps leave no oldest head
+among the eligible ones, the lowest-numbered eligible entry is picked.
+
+Bank channel and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank answers each request, with the old value or a NACK, at most 20
+cycles after it samples it, and grants 24 credits. Each request spends a
+credit, and the bank returns one credit for each request that it consumed,
+for a NACK as for a success, by a one-cycle pulse on ``bank_credit``. The
+slice registers ``bank_credit`` and adds it to a five-bit credit counter,
+which is 0 after reset. A credit pulse sampled at edge C can be spent by
+the issue register at edge C+2. The request register loads from the issue
+register in every cycle. The response register samples ``bank_rsp_*`` and
+never refuses a response.
+
+A credit spent at issue edge k goes with a request that the bank samples at
+k+2. If the bank returns the credit 20 cycles later, the slice samples it at
+k+22 and spends it again at k+24. Each credit therefore serves one issue in 24
+cycles, and 24 credits sustain one issue a cycle at the longest round trip
+with no margin. A bank that returns credits earlier leaves margin.
+
+An entry is held from its allocation to its free edge for about 26 cycles
+at the longest round trip. With a new address every cycle, 26 of the 32
+entries are in use, and the rest serve chains whose heads wait for a retry.
+Every lane holds a retry-queue index from its table cycle to its
+retirement, so the 128 indexes hold those 26 lanes and about 100 lanes
+waiting behind heads.
+
+Egress
+~~~~~~
+
+The egress has one queue of eight responses (64-bit data and tag) for each
+port, a reserved count and a stored count for each port. The reserved
+count rises at an issue and falls when a response leaves or when a NACK is
+applied, and a port has a free slot while its reserved count is below 8. A
+bank response therefore always has room. A retirement writes the old value
+and the head's tag into its port's queue at the table-cycle edge.
+
+``rsp_valid``, ``rsp_port``, ``rsp_data`` and ``rsp_tag`` are a register
+that is loaded in every cycle in which a queue holds a response. The choice
+is round-robin, starting at the port after the current ``rsp_port`` and
+taking the current port last, and after a handshake the current port's next
+response is offered. An offer that is not taken moves on to another port
+with a response in the next cycle, so a stalled port never blocks another.
+A bank response sampled at edge R is written to its queue at R+1, offered
+from R+2 and can leave at R+3 at the earliest.
+
+Counters and counter chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has the eight event counters of the register map, 32 bits wide,
+wrapping and cleared by the slice reset. They are read over a narrow chain
+that starts at the register bridge, passes through slices 0 to 7 with one
+register in each and returns to the top. A request carries a valid flag, a
+done flag, a hop count (the slice number), the counter number and 32 data
+bits. A slice that sees a valid request with done clear and a hop count of
+0 puts the selected counter into the data field and sets done. It forwards
+any other request that is not done with the hop count less one, and passes
+a done request unchanged. The slices are identical and need no index.
+
+A counter read accepted at AXI clock edge n, which is core edge c, is
+launched from the register bridge at c+1, leaves slice 7 after c+9, is
+captured by the bridge at c+10 and answered with ``axil_rvalid`` from AXI
+clock edge n+6. The round trip is 12 ``core_clk`` cycles, six AXI clock
+edges.
+
+Memories
+--------
+
+Each slice holds four ``fakeregfile_128x64`` macros (128 words of 64 bits,
+one write and one read port) at one index, the lane's retry-queue index.
+The ``sram_128x64_2p`` wrapper gates each macro clock with its access
+enable, which also drives the macro's read or write enable. The write mask
+is all ones. A read at the edge that writes the same word returns the old
+word, and the read data holds between reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Word
+     - Written at the end of the table cycle
+     - Read
+   * - A
+     - port (bits 57 to 56), tag (55 to 40), address (39 to 0)
+     - every lane, at its index
+     - retry pick, at the head index
+   * - B
+     - compare value
+     - every lane, at its index
+     - retry pick, at the head index
+   * - C
+     - swap value
+     - every lane, at its index
+     - retry pick, at the head index
+   * - D
+     - stamp (34 to 25), tag (24 to 9), port (8 to 7), index of the next
+       lane (6 to 0)
+     - a lane that links behind a tail that is not the head, at the tail's
+       index
+     - retirement of a head with three or more lanes, at the promoted
+       successor's index
+
+Each macro is read and written at most once a cycle. A bank response reads
+no macro, because the entry holds the head's tag and port, and a fresh lane
+is issued from the table's own registers. Only a head retries and a NACKed
+head stays the head, so the retry count lives in the entry, and D holds the
+links with the port, tag and stamp of the linked lane.
+
+The free map (128 bits, all free after reset) gives a registered spare
+index, the lowest free one, chosen a cycle ahead. Every lane takes the
+spare in its table cycle. An index is returned when its lane retires and
+can be the spare again two cycles later.
+
+Clocking
+--------
+
+``core_clk`` runs at 800 MHz. ``axil_clk`` is ``core_clk`` through the AXI
+clock gate, which passes every second pulse, so it runs at 400 MHz and is
+synchronous to ``core_clk``. It is high for 625 ps of its 2,500 ps period.
+The gate's enable is a ``core_clk`` register that samples the input
+``axil_phase``, and the gate passes the ``core_clk`` pulse of the edge
+after the one at which ``axil_phase`` was sampled as 1. An AXI clock edge
+is therefore the ``core_clk`` rising edge that follows an edge at which
+``axil_phase`` was sampled as 1. The SoC's clock controller drives
+``axil_phase`` 1, 0, 1, 0 in step with the divided clock that it gives its
+other AXI4-Lite agents, so the AXI port is timed against ``axil_clk`` with a
+known phase at the boundary. The gate's test enable is ``scan_en``.
+
+Neither reset touches the AXI clock gate or its phase register. A core
+reset therefore leaves ``axil_clk`` at 400 MHz, and an AXI transfer in
+progress completes. The phase register has no reset and follows
+``axil_phase`` from the first edge.
+
+Signals between the two clocks need no synchronizer, and every crossing is
+a register-to-register path of one ``core_clk`` period at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Rule
+   * - CTRL.enable, BACKOFF, AGE_LIMIT
+     - AXI to core
+     - copied in every ``core_clk`` cycle, with no reset and no gate
+   * - core in reset
+     - core to AXI
+     - a level of at least 12 ``core_clk`` cycles, seen at six AXI clock
+       edges or more
+   * - counter read request
+     - AXI to core
+     - a level, launched once on its rising edge
+   * - counter reply
+     - core to AXI
+     - a level, held until the core sees the request end
+
+In shift mode ``scan_en`` is 1, every clock gate is held open by its test
+enable, and the AXI registers shift on ``scan_clk`` through their gate. No
+``axil_clk`` is defined in that mode.
+
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` pin is placed in the middle of the north edge. A
+three-level H-tree across the band feeds the eight slice clock pins and the
+band's register groups, with its trunks on M5 to M7. Each slice takes its
+clock at the middle of its north edge, and its trunk runs on M5 and M6 to
+its clock gates and leaf buffers.
+
+The top balances registers, not pins. Let G be the latency from the
+``core_clk`` port to the band's clock gates, B the insertion delay from a
+band gate to its registers, and S the insertion delay from a slice's clock
+pin to its registers. Each slice clock pin is reached at G - (S - B), that
+is, earlier than the band's gates by the slice's insertion delay less the
+band's, and the slice's registers then see the same latency as the band's.
+S is taken from the slice's own clock tree at each corner. It was first
+estimated at 200 ps, and the slice's first clock trees gave 325 to 395 ps
+at SS. With B about 50 ps, the slice pins lead the band gates by about
+300 to 350 ps at SS, and the band gates need that much more delay than the
+slice pins in the top's tree. The target holds when the mean latency of each slice's registers is
+within 30 ps of the mean latency of the band's registers at SS and at FF,
+as the flat timing across the hierarchy measures.
+
+Resets
+------
+
+Both resets are synchronous and active low. ``core_rst_n`` belongs to
+``core_clk`` and ``axil_rst_n`` to ``axil_clk``. The ASAP7 scan flops have
+no asynchronous reset, so neither reset needs a synchronizer. Each reset is
+registered at its pin and pipelined to the logic that it resets, and none
+of the pipeline registers is reset. The pipelined reset is ORed into the
+enable of every clock gate whose group has a reset, so that gated registers
+receive the edge that resets them. Every ready output is low while the
+logic behind it is in reset. The behaviour at the ports, edge by edge, is
+given in the Interface document, section Resets.
+
+Core reset
+~~~~~~~~~~
+
+Let E_a be the first ``core_clk`` edge that samples ``core_rst_n`` low and
+E_d the first that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Place
+     - Low after the edges
+   * - pin register
+     - top
+     - E_a to E_d-1
+   * - slice stages 1 and 2
+     - top, band, stage 2 driving every slice's ``core_rst_n``
+     - E_a+1 to E_d, and E_a+2 to E_d+1
+   * - band stages 1 and 2
+     - top, band, stage 2 resetting the top's own logic
+     - E_a+3 to E_d+2, and E_a+4 to E_d+3
+   * - slice register
+     - slice, at its ``core_rst_n`` pin
+     - E_a+3 to E_d+2
+   * - fan-out stage, seven copies
+     - slice, one a unit
+     - E_a+4 to E_d+3
+
+The logic of the band and of the slices is therefore held in reset at the
+edges E_a+5 to E_d+4, and both leave reset at the same edge. The banks
+reset their channel ends directly from ``core_rst_n`` at E_a, and the
+clusters share ``core_rst_n``. The top masks its outputs with the pin
+register until the logic behind them is in reset. ``clN_req_ready`` and
+``clN_rsp_valid`` are registers that sample the ``core_rst_n`` pin, and
+each ``bankN_req_valid`` is the slice's request valid ANDed with the pin
+register. STATUS bit 0 is set after E_a and cleared after E_d+4.
+
+A core reset alone clears the port queues, the crossbars, the slices, the
+counters and the counter chain. In the slice it clears every valid flag,
+pointer, count, room counter and ready, the spare entry and spare index,
+the credit counter and the busy-cycle counter, and marks all indexes free.
+Data registers, the age order, the stamps and the macro contents are not
+reset. It keeps the AXI registers, and the configuration copies, which
+reload from them every cycle, keep the programmed settings. A lane that the
+bank consumed before E_a may already have changed memory, and no response
+is returned for it. The credit counters are 0 after reset, and each bank
+returns its 24 credits one a cycle, the first at edge E_d+8. An AXI write
+during a core reset completes normally.
+
+The minimum assertion is eight ``core_clk`` edges (E_d - E_a >= 8). Every
+request, response and credit in flight at E_a must be gone by E_d, or a
+stale request reaches a bank that has left reset and holds no credit for
+it. The banks send nothing from E_a. The slices can still load a request
+until E_a+4 and clear their request registers at E_a+5, and the pin
+register masks the bank requests from E_a+1 until E_d. The mask must
+therefore last until E_a+5, which needs five edges. The minimum of eight
+leaves three edges of margin and keeps the core-in-reset level at 12 cycles
+or more, which the AXI block sees at six AXI clock edges or more whatever
+``axil_phase``.
+
+The slices count credits from edge E_d+5, and a credit that arrives
+earlier is lost for good. A bank must therefore not return a credit before
+E_d+5, and the bank's first credit at E_d+8 leaves three edges of margin.
+
+AXI reset
+~~~~~~~~~
+
+Let A_a be the first AXI clock edge that samples ``axil_rst_n`` low and A_d
+the first that samples it high again. The pin register is followed by one
+more stage, which holds the AXI logic in reset at the AXI clock edges A_a+2
+to A_d+1. The readies and the response valids also sample the pin, so they
+are 0 from A_a+1.
+
+An AXI reset alone returns the AXI registers to their reset values and
+ends every AXI transfer in progress. The core's configuration copies follow
+one ``core_clk`` cycle later, so traffic continues with the reset settings.
+A counter read in the chain when the AXI reset starts returns while no read
+waits and is dropped.
+
+The minimum assertion is 16 AXI clock edges (A_d - A_a >= 16). A reply
+launched before A_a returns within the six AXI clock edges of the chain's
+round trip, while the AXI logic is still in reset, so a read after the
+reset never takes a stale reply. The minimum leaves ten edges of margin.
+
+Both resets
+~~~~~~~~~~~
+
+The two resets are independent and may overlap in any way. When both are
+asserted at their minimum lengths from any start state, the block behaves
+at its ports as after power-up with the same resets.
+
+Scan and clock gating
+---------------------
+
+Scan is full. Flip-flops are swapped for scan flops (``SDFH``) after the
+floorplan and stitched by location after the first global placement. The
+ASAP7 scan flop has only an inverted output, so data inverts at every flop
+of a chain. A chain holds at most 700 flops. The chain count follows the
+trial synthesis. Its slice has had 8,799 to 9,813 flops as the RTL moved,
+which needs 13 to 15 chains, and 14 chains a slice are used, 629 flops each
+at 8,799. With four chains at the top there are 116 in all. The top's
+3,358 flops need at least five chains, so its count must rise with the
+next change of the package.
+``scan_in[s*14+c]`` and ``scan_out[s*14+c]`` are chain c of slice s, and
+bits 112 to 115 are the top's own chains. The widths come from ``cas_pkg``.
+In the RTL the top's own scan inputs are unread and its scan outputs are
+tied to 0, and its chains exist only in the layout. ``scan_en`` is buffered
+as a tree and drives every clock gate's test enable.
+
+Every register group that holds state while idle is clock gated: table
+entries, pipeline stages, queue registers, counters and crossbar registers.
+The enables come from valid or update conditions, ORed with the pipelined
+reset where the group has one. Gates sit at the root of their groups, so
+that in idle only the trunk toggles, and idle standard-cell power stays
+within 15% of full load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates
+     - Groups
+   * - slice
+     - about 236
+     - five a table entry (address, head, successor, tail, state), 32 egress
+       slots, four ingress slots, eight macro clocks, eight counters, and
+       about 20 control and pipeline groups
+   * - top
+     - 32
+     - head and spare lane of each port queue, the output register and the
+       four queue slots of each return port, counter reply, settings and
+       read data registers, and the AXI clock gate
+
+The macro clock gates carry no reset term, because the macros hold no state
+that a reset must clear. The AXI clock gate has none either. The reset
+pipeline registers, the configuration copies and about 80 control flops at
+the top are not gated.
+
+Floorplan
+---------
+
+The first estimate took 6,000 scan flops of 0.36 um\ :sup:`2` and 18,000
+other cells of 0.10 um\ :sup:`2`, 4,000 um\ :sup:`2` a slice, and gave a
+slice of 53 x 179 um and a die of 480 x 240 um. At that size the slice of
+the trial synthesis would start near 69% utilization, so the sizes were
+derived again from its latest netlist, with 27,699 cells and 8,799 flops.
+They are derived again whenever the RTL moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - slice cells
+     - 4,561 um\ :sup:`2` synthesized, and 0.0729 um\ :sup:`2` for each of
+       the 8,799 flops when it is swapped for a scan flop
+     - 5,202 um\ :sup:`2`
+   * - slice macros
+     - four of 8.36 x 33.6 um
+     - 1,124 um\ :sup:`2`
+   * - hold buffers and taps
+     - five ``BUFx2`` of 0.0875 um\ :sup:`2` for each of the 80 driven
+       inputs of the four macros, and about 40 um\ :sup:`2` of taps
+     - 180 um\ :sup:`2`
+   * - slice core
+     - 6,506 um\ :sup:`2` at 54% utilization
+     - 12,048 um\ :sup:`2`
+   * - band height
+     - about 1,300 horizontal tracks (744 request wires over the full
+       width, the return, grant, ``cfg_`` and ``stat_`` wires) on M4 and M6
+       at 36 tracks per um and 70% use, 52 um, with room for the port
+       register rows
+     - 55 um
+   * - die outline
+     - width 8w + 7 x 6 + 2 x 3 um for slices of width w, 6 um channels and
+       3 um edge strips, height h + 55 + 3 um, width twice the height, on a
+       0.432 um grid (the common multiple of the 0.054 um site and the
+       0.048 um M5 pitch)
+     - 528.768 x 264.330 um
+   * - slice
+     - w x h from the outline and the slice core, with a core of
+       58.968 x 205.2 um (1,092 sites by 760 rows)
+     - 60.048 x 206.280 um
+
+The outline is 2:1, and the channels between slices are 6.048 um wide,
+within the 12 um allowed. Slice N is placed at x = 3.024 + 66.096 N um and
+y = 2.970 um, and the band runs from y = 209.25 um to the north edge. The 744 request wires are the four port buses, each with
+the 184-bit lane, its valid and its ready.
+
+The eight slices stand in one row along the south edge in bank order, from
+bank 0 at the west to bank 7 at the east. Each slice is a strip from its
+crossbar connection at the north to its bank pins at the south. The band
+along the north edge holds the port registers, both crossbars, the AXI4-Lite
+block at the west end and the clock H-tree. The request and return
+arbiters sit in the middle of the band. ``cfg_`` and ``stat_`` run as
+narrow buses along the band. The top routes over the slices only on M7,
+which is vertical.
+
+Inside a slice, the ingress is placed at the north, the table and arbiter
+in the middle and the bank channel at the south. The four macros stack in
+a column centred on the east edge of the core, unrotated, so that their
+pins, all on their west edge on M4, face the logic. From north to south
+they are D, A, B and C, which puts the links next to the table and the
+compare and swap values next to the bank channel. The column has a 2 um
+soft keep-out on its west, north and south sides, which global placement
+leaves free and the legalizer can fill with hold buffers, about five for
+each macro input. Tap cells are placed every 25 um. The slice's signal pins
+are on M5, with ``core_clk`` and ``core_rst_n`` in the middle of the north
+edge between the two groups of lane, response, settings and chain pins, and
+the scan pins at the east end of the south edge after the bank pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Side
+   * - cluster ports, ``clN_``
+     - top, north
+   * - bank channels, ``bankN_``
+     - top, south, under their slice
+   * - AXI4-Lite, ``axil_`` and ``axil_phase``
+     - top, west
+   * - ``core_clk``, ``core_rst_n``
+     - top, north, middle
+   * - slice chains of ``scan_``
+     - top, south, beside each slice's bank pins
+   * - top chains of ``scan_``
+     - top, east
+   * - ``req0_``, ``req1_``, ``rsp_``, ``cfg_``, ``stat_``
+     - slice, north
+   * - ``core_clk``, ``core_rst_n``
+     - slice, north, middle
+   * - ``bank_``, ``scan_``
+     - slice, south
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+Power grid and IR drop
+----------------------
+
+The supplies are VDD and VSS. The slice grid has rails on M1 and M2, straps
+of 0.12 um at a 2.16 um pitch on M5 and of 0.288 um at a 4.32 um pitch on
+M6, with its supply pins on M6. The macros' M4 supply bars are joined to
+the M5 straps. The band has the same rails and straps, and the top adds
+straps of 0.544 um on M7 and of 1.6 um on M8 and M9, each at a 21.6 um
+pitch, which join the slices' M6 pins through M7. Its supply pins are the
+M9 straps. The top has a mesh on M8
+and M9 that connects down to the slice pins and to the band's rails. Each
+macro is counted at 3 mW, 96 mW over the 32 macros.
+
+The static drop of 2% per rail is shared between the levels, because their
+drops add. The slice takes 0.5%, from its M6 pins to its cells and macros,
+and the top takes 1.5%, from the feed points to the slice pins and the band
+cells. At the typical corner of 0.7 V these are 3.5 mV and 10.5 mV.
+
+The feed points are the SoC's bumps on M9. The bump sites are placed on a
+20 um pitch along each row and a 40 um pitch between rows, alternating VDD
+and VSS, so each supply has a site every 40 um in both directions. The
+sites are at x = 20 + 20k and y = 20 + 40j um inside the die, VDD for even
+k and VSS for odd k. Each feed point is its site moved to the nearest M9
+strap of its net.
+
+The pitch follows from the top's share. The block draws about 300 mW at
+full load (96 mW in the macros and an estimate for the cells), 430 mA at
+0.7 V. Each VDD feed point then serves 1,600 um\ :sup:`2` of the die and
+about 4.9 mA. With the M8 and M9 straps above and 0.40 ohm per square, a
+resistor model of the mesh drops about 6.7 mV from a feed point to the
+farthest crossing. This leaves about 3.8 mV of the top's share for the vias
+down to M6, the M7 straps and the band's rails. A 60 um pitch would take
+about 16 mV in the mesh alone, and straps at half the pitch would bring the
+mesh to about 4 mV. The current is an estimate and is
+replaced by the workload's power when it exists.
+
+Timing and the grade
+--------------------
+
+Grade set-up
+~~~~~~~~~~~~
+
+The grade set-up script (``flow/grade.tcl``) reads the installed PDK at
+build time and only tightens it. It checks every cell library of each
+corner for its voltage, temperature, units and default transition limit,
+and writes the derates, the transition limits, the library lists of each
+corner and the dont-use list. It fails on any value looser than the PDK's
+or the grade's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - setup corner
+     - SS, 0.63 V, 100 C
+   * - hold corners
+     - SS, and FF at 0.77 V and 0 C
+   * - late cell derate
+     - 1.092 (1.05 OCV times 1.04 aging)
+   * - late net derate
+     - 1.05
+   * - early cell and net derate
+     - 0.95
+   * - macro derate, typical view only
+     - 1.144 late (1.10 times 1.04), 0.90 early
+   * - maximum transition
+     - 100 ps on data, 60 ps on clocks
+   * - uncertainty
+     - 38 ps setup, 8 ps hold, every clock and mode
+   * - dont-use
+     - flops with no scan twin (``DFFHQx4``), falling-edge and set-reset
+       flops, and the fractional drive strengths
+
+The macro ``fakeregfile_128x64`` has only a typical view (0.7 V, 25 C),
+which the check lists as such, and it is derated 10% on each side before
+aging. Figures that rest on that view are estimates.
+
+RVT gives the flip-flops and the clock tree. LVT and SLVT serve timing
+repair, with SLVT at most 32% of the cells.
+
+The only timing exceptions are the case analysis on ``scan_en``, 0 in func
+and 1 in shift. The paths between ``core_clk`` and ``axil_clk`` are timed
+as ordinary single-cycle paths.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The delays are counted from the mean clock arrival at the registers. Every
+port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF, and the
+minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``clN_``
+     - ``core_clk``
+     - 600 ps
+     - 600 ps
+   * - ``bankN_``
+     - ``core_clk``
+     - 500 ps
+     - 450 ps
+   * - ``axil_``, with ``axil_rst_n``
+     - ``axil_clk``
+     - 1,100 ps
+     - 1,100 ps
+   * - ``axil_phase``, ``core_rst_n``
+     - ``core_clk``
+     - 600 ps
+     -
+   * - ``scan_in``, ``scan_out``, func
+     - ``core_clk``
+     - 600 ps
+     - 600 ps
+   * - ``scan_in``, ``scan_out``, shift
+     - ``scan_clk``
+     - 2,500 ps
+     - 2,500 ps
+
+In shift mode the functional ports keep the same delays against
+``scan_clk``. Every cluster port output comes from a register, and every
+cluster port input is captured in the first register. Each bank port
+connects to a slice register through a buffer, and ``bankN_req_valid`` also
+through the reset mask.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Each slice pin's budget is derived from the registers on both sides of it.
+The input delay is the time that the top uses from its launching register
+to the slice pin, and the output delay is the time that the top uses from
+the slice pin to its capturing register. Both count from the mean clock
+arrival, and the slice keeps the rest of the 1,250 ps period less the 38 ps
+uncertainty, 1,212 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice pins
+     - Path outside the slice
+     - Input delay
+     - Output delay
+     - Slice keeps
+   * - ``req0_*``, ``req1_*`` lanes
+     - port register, grant, 4:1 select and repeated band wire
+     - 650 ps
+     -
+     - 562 ps
+   * - ``req0_ready``, ``req1_ready``
+     - grant loop back to the port registers
+     -
+     - 1,000 ps
+     - 212 ps
+   * - ``rsp_valid``, ``rsp_port``, ``rsp_data``, ``rsp_tag``
+     - return select into the port register
+     -
+     - 1,000 ps
+     - 212 ps
+   * - ``rsp_ready[3:0]``
+     - return arbiters, there and back, 388 ps
+     - 600 ps
+     -
+     - 612 ps
+   * - ``cfg_*``, ``core_rst_n``
+     - band register to the register at the slice pin
+     - 900 ps
+     -
+     - 312 ps
+   * - ``stat_in_*``
+     - chain register of the previous slice and 338 ps of wire
+     - 650 ps
+     -
+     - 562 ps
+   * - ``stat_out_*``
+     - wire to the next slice and its counter select
+     -
+     - 900 ps
+     - 312 ps
+   * - ``bank_credit``, ``bank_rsp_*``
+     - the top's 500 ps and 50 ps for its port buffer and stub
+     - 550 ps
+     -
+     - 662 ps
+   * - ``bank_req_*``
+     - the top's 450 ps and 50 ps for its port buffer and stub
+     -
+     - 500 ps
+     - 712 ps
+   * - ``scan_in``, ``scan_out``, func
+     - the top's 600 ps and 50 ps
+     - 650 ps
+     - 650 ps
+     -
+   * - ``scan_in``, ``scan_out``, shift
+     - the top's 2,500 ps and 50 ps
+     - 2,550 ps
+     - 2,550 ps
+     -
+
+The outputs leave registers at the north edge, and 212 ps covers the clock
+to output and the pin buffer. ``rsp_ready[p]`` is the grant of port p's
+return arbiter and depends combinationally on ``rsp_valid`` and
+``rsp_port`` of all eight slices. The loop from a slice's response register
+through the top and back into the same slice closes in 1,212 ps: 212 ps to
+the pin, 388 ps in the top's arbiters and 612 ps for the slice's dequeue.
+The bank and scan budgets at the slice are 50 ps tighter than the top's,
+because the top adds a port buffer between the slice pin and the port. At
+equal figures the top would miss by that buffer's delay.
+
+Protocol models
+---------------
+
+The ordering and replay rules between a slice and its bank are model
+checked in Murphi. Both models run under ``make model``, each within five
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Content
+     - Size
+     - States
+     - Time
+   * - ``model/cas_channel.m``
+     - messages between one slice and its bank: credits, requests, NACKs,
+       responses and core resets of the bank end and the slice at different
+       times
+     - 3 lanes, 2 addresses, 2 credits, at most 2 core resets, values 0
+       and 1
+     - 61,088
+     - 1 s
+   * - ``model/cas_table.m``
+     - the table, the free map, macros A and D, the ingress and the table
+       stage, one rule firing a cycle
+     - 2 entries, 4 queue slots, 3 addresses, 2 ports, ingress of 2
+     - 771,910
+     - 104 s
+
+Both models check ownership (one entry per address, at most one lane of an
+address at the bank, and only the head there), data (each lane gets the
+memory value at its execution, on its own port), order (lanes of one
+address execute and complete in acceptance order), credit conservation and
+freedom from deadlock. A message that the state does not expect is an
+error. Deadlock is checked as liveness, from every reachable state each
+lane's completion is reachable, because the bank may NACK any number of
+times. Both pass with every cover point hit. Each rule below was also
+confirmed by a deliberate fault that the models catch.
+
+The models fixed these points of the design, which are stated in the
+sections above:
+
+- The bank returns one credit for each consumed request, for a NACK as for
+  a success.
+- The successor refill after a retire is a cycle late and needs no stall,
+  and no refill read is made when the new head is alone.
+- When a lane links behind the successor in the cycle in which the head
+  retires, the link must reach the refilled successor field in the same
+  cycle, or the lane is lost.
+- The bypass of the last write covers entries freed by a retire as well as
+  entries allocated.
+- The successor's port and tag are stored beside its link, or the response
+  goes to the wrong port.
+- The ingress readies count the lanes in the ingress and table stages.
+- After a core reset the bank's first credit must come after the slice
+  leaves reset, and every message in flight at E_a must be gone by E_d.
+- Memory may show the effect of a lane that the bank consumed before a core
+  reset.
+
+The models leave out cycle timing of the reset (the channel model treats
+the reset as phases and assumes that nothing is in flight at E_d), the
+round-trip bound, two lanes a cycle at the ingress, the egress quota and
+stalled ports, the arbiter's priorities, the backoff formula and the age
+rule (all free choices in the models), macros B and C, the issue and bank
+registers, AXI and the counter chain. The table model also differs from
+the RTL in three details that give the same chains. It links the third
+lane of a chain through a forwarded D write where the RTL loads it into the
+successor field, it issues a lane that links behind a retiring lone head as
+a retry head where the RTL holds it in the fresh register, and it lets a
+lane wait in the table stage when every entry is in use, which the RTL's
+ingress readies prevent. Liveness does not cover
+the starvation of one head by the arbiter, which the age rule handles and
+the testbench measures.
+
+Verification
+------------
+
+The top-level testbench is self-checking against a reference model in
+SystemVerilog, with a bank model of the stated round trip and credits that NACKs by line,
+and runs these tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - four ports at a lane a cycle to uniformly random banks with fresh
+       addresses, then one slice loaded by all ports at a round trip of 20
+       cycles, without and with 10% NACKs, then single lanes for the
+       latency, then 1,000 idle cycles with clocks running for power
+   * - ``+test=same_address``
+     - a second lane of an address offered 0 to 34 cycles after the first,
+       also behind a NACKed lone head, one address from two and four ports
+       in one cycle, two-address chains from all ports with NACKs, and
+       back-to-back pairs from one port
+   * - ``+test=hot_nack``
+     - hot addresses of one line with NACK storms, a lane NACKed 18 times,
+       and the backoff steps of BACKOFF 80
+   * - ``+test=full``
+     - a slice that NACKs everything, with 40 distinct addresses to fill
+       the table and then 192 lanes on 16 addresses to fill the retry queue
+   * - ``+test=no_credit``
+     - one bank and then all banks keeping their credits, then credits
+       returned 1 to 60 cycles after the request
+   * - ``+test=rsp_stall``
+     - one port never ready while the others load every slice, then random
+       readies on all ports
+   * - ``+test=axil``
+     - reset values, whole and partial writes in every order of address
+       and data, read-only and unmapped addresses, CTRL.enable under
+       traffic, and all 64 counters with known counts
+   * - ``+test=core_reset``
+     - core resets in mid-traffic with lanes offered from E_d on, register
+       accesses and counter reads during and across the reset, and the
+       settings and counters after it
+   * - ``+test=axil_reset``
+     - AXI resets of 16 edges in mid-traffic, each cutting a counter read or
+       a write, and a read at once after the reset
+   * - ``+test=both_reset``
+     - both resets at their minimum lengths at power-up and after five
+       rounds of random traffic, with random overlaps
+   * - ``+test=reset_xfer``
+     - a core reset and an AXI reset in every cycle of a counter read, and
+       a core reset in every cycle of a BACKOFF and a CTRL write
+   * - ``+test=random +seed=N``
+     - random settings, NACK rates, readies, latencies, early credits, hot
+       addresses, register accesses and resets
+
+Every run checks that each accepted lane gets exactly one response, on its
+port, with its tag and the old value that the bank returned for it, that
+lanes of one address reach the bank in slice acceptance order, that no two
+lanes of one address are at the bank at once, that no request goes out
+without a credit, and that the readies follow the reset rules.
+
+Each fault that the protocol models caught is a directed case of a run.
+The model cycles become offsets between one lane's table cycle and another
+lane's bank response, which the run sweeps by a few cycles either side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+   * - a lane links behind a lone head in the cycle in which the head
+       retires, and must become the head
+     - ``+test=same_address``
+   * - three lanes back to back, the third linking in the cycle in which the
+       first retires, answered in the order of acceptance
+     - ``+test=same_address``
+   * - two lanes to an idle address back to back, and on ``req0_`` and
+       ``req1_`` of one cycle, never at the bank together
+     - ``+test=same_address``
+   * - a lane whose table cycle follows the retirement of a lone head, which
+       must allocate a new entry
+     - ``+test=same_address``
+   * - same-address pairs from different ports, each response on its own
+       port
+     - ``+test=same_address``
+   * - the retry queue at 126 of 128 indexes with three lanes offered at
+       full rate
+     - ``+test=full``
+   * - a NACKed head followed by a waiting lane, in acceptance order at the
+       bank
+     - ``+test=hot_nack``
+   * - no credit before E_d+8, and 24 requests outstanding under load after
+       a reset
+     - ``+test=core_reset``, ``+test=both_reset``
+   * - a request in the cycle before E_a and at E_a, with no request after
+       the reset before the first credit
+     - ``+test=core_reset``
+   * - a bank model that drops every request from E_a and answers nothing
+       during the reset
+     - ``+test=core_reset``
+
+The project's own scripts also simulate a scan shift through every chain,
+run a short four-state simulation in which no control output is unknown
+after reset, and time the slices and the top flat across the hierarchy.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - ``core_clk``
+     - 800 MHz at SS, 0.63 V, 100 C with the derates above, and hold at SS
+       and FF
+   * - ``axil_clk``, ``scan_clk``
+     - 400 MHz, 100 MHz
+   * - SLVT share
+     - at most 32% of cells
+   * - maximum transition
+     - 100 ps on data, 60 ps on clocks
+   * - clock trunks (nets above the leaf buffers)
+     - M5 and M6 in the slices, M5 to M7 at the top
+   * - idle standard-cell power (clocks running, no CAS traffic)
+     - at most 15% of full load
+   * - static IR drop
+     - 2% a rail, 0.5% in the slice and 1.5% at the top
+   * - ``port_accept_pct``, lanes accepted per port per cycle while every
+       port offers a lane every cycle to uniformly random banks with
+       distinct addresses
+     - at least 98%
+   * - ``slice_issue_pct``, CAS issued per cycle by one slice that all four
+       ports load with distinct addresses at the longest bank round trip
+     - at least 99%
+   * - ``fresh_latency_cycles``, most cycles from acceptance at a port to
+       the bank request for a lane to an idle address without contention
+     - at most 8
+   * - starting utilization of a slice
+     - 54%
+   * - channels between slices
+     - at most 12 um
+   * - scan chain length
+     - at most 700 flops
