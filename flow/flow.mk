@@ -111,10 +111,10 @@ level-equivalence: $(B)/equivalence.log
 # abstract and timing views for the level above, one corner a session, since a session with several
 # corners loaded gives every view the slow corner's clock-to-output
 VIEW_STAGE ?= 6_detail_place
-VIEW_CORNERS ?= ss ff
+VIEW_CORNERS ?= ss tt ff
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN_NAME).$(corner).lib)
 $(B)/views.sum: $(B)/$(VIEW_STAGE).sum FORCE
-	@$(call content_sum,$(B)/$(VIEW_STAGE).sum flow/views.tcl $(STAGE_COMMON),$(LEVEL_VARS) VIEW_STAGE)
+	@$(call content_sum,$(B)/$(VIEW_STAGE).sum flow/views.tcl $(STAGE_COMMON),$(LEVEL_VARS) VIEW_STAGE VIEW_CORNERS)
 $(B)/views/$(DESIGN_NAME).lef: $(B)/views.sum | $(B)/$(VIEW_STAGE).odb $(B)/views $(B)/logs
 	VIEW_STAGE=$(VIEW_STAGE) VIEW_LEF=$@ $(call layout_stage,flow/views.tcl,$(B)/logs/views_lef.log)
 $(B)/views/$(DESIGN_NAME).%.lib: $(B)/views.sum | $(B)/$(VIEW_STAGE).odb $(B)/views $(B)/logs

@@ -38,7 +38,7 @@ package cas_pkg;
 
   // scan chains, counted from the trial synthesis
   localparam int SLICE_SCAN_CHAINS = 14;
-  localparam int TOP_SCAN_CHAINS = 4;
+  localparam int TOP_SCAN_CHAINS = 6;
   localparam int SCAN_CHAINS = NUM_SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage

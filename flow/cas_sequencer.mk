@@ -1,0 +1,65 @@
+export DESIGN_NAME = cas_sequencer
+DESIGN_JSON ?= design.json
+
+# the slices come in as their abstract and timing views
+BLOCKS = cas_slice
+export SYNTH_BLACKBOXES = cas_slice
+export ADDITIONAL_LEFS = $(BUILD)/cas_slice/views/cas_slice.lef
+
+# floorplan: eight slices in one row on the south edge, channels and edge strips of whole 0.432 um steps
+# (site and M5 track), so that every slice keeps its rows and pins on the top's grid
+export DIE_AREA = 0 0 528.768 264.330
+export CORE_AREA = 0.540 0.540 528.228 263.790
+export PLACE_SITE = asap7sc7p5t
+export BLOCK_ROW_ORIGIN = 3.024 2.970
+export BLOCK_CHANNEL = 6.048
+export MACRO_ROWS_HALO_X = 0.216
+export MACRO_ROWS_HALO_Y = 0.270
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+
+# pins: cluster ports north with the clock and reset in the middle, AXI west along the band; each slice's
+# bank port and scan chains go under it, by query, scan_en in the middle channel and the top's own
+# chains east
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PIN_GROUPS = top 263.4 265.4 {core_clk core_rst_n} \
+                    top 2.0 131.0 {cl0_*} \
+                    top 132.0 262.4 {cl1_*} \
+                    top 266.4 396.8 {cl2_*} \
+                    top 397.8 526.8 {cl3_*} \
+                    left 211.0 262.0 {axil_*} \
+                    bottom 263.4 265.4 {scan_en}
+export BLOCK_PIN_GROUPS = {bank_*} {scan_in* scan_out*}
+export OWN_SCAN_PINS = right 225.0 250.0
+export SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_SL
+
+# power grid: width, spacing, pitch and offset of the straps. The band and channels take the slice's M5/M6
+# straps, M7 straps join the slices' M6 pins, and VDD and VSS alternate evenly on M7 to M9.
+export PDN_M5_STRAPS = 0.12 0.072 2.16 1.5
+export PDN_M6_STRAPS = 0.288 0.096 4.32 1.504
+export PDN_M7_STRAPS = 0.544 10.256 21.6 5.0
+export PDN_M8_STRAPS = 1.6 9.2 21.6 5.0
+export PDN_M9_STRAPS = 1.6 9.2 21.6 10.0
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export SETUP_SLACK_MARGIN = 0
+
+# scan: chains of the top's own flops on the scan ports that meet no slice; the slices' chains pass through
+export SCAN_CHAIN_COUNT = 6
+export SCAN_MAX_CHAIN_LENGTH = 700
+
+FLOORPLAN_TCL = flow/top_floorplan.tcl
+PDN_TCL = flow/top_pdn.tcl
+SCAN_STITCH_TCL = flow/top_scan_stitch.tcl
+DETAIL_PLACE_TCL = flow/top_detail_place.tcl
+
+FLOW_VARS = DIE_AREA CORE_AREA BLOCK_ROW_ORIGIN BLOCK_CHANNEL PIN_GROUPS BLOCK_PIN_GROUPS OWN_SCAN_PINS SCAN_ENABLE_BUFFER \
+            PDN_M5_STRAPS PDN_M6_STRAPS PDN_M7_STRAPS PDN_M8_STRAPS PDN_M9_STRAPS PLACE_DENSITY \
+            SETUP_SLACK_MARGIN SCAN_CHAIN_COUNT SCAN_MAX_CHAIN_LENGTH
