@@ -7,7 +7,7 @@ all: place
 
 -include tools/tools.mk
 -include model/model.mk
--include tb/bench.mk
+-include tools/sim.mk
 -include flow/grade.mk
 -include flow/flow.mk
 -include checks/checks.mk

@@ -1,0 +1,1375 @@
+module cas_tb;
+
+  import cas_pkg::*;
+  import cas_ref_model_pkg::*;
+  import cas_bench_pkg::*;
+
+  localparam bit [1:0] OKAY = 2'b00;
+  localparam bit [1:0] SLVERR = 2'b10;
+  localparam bit [11:0] CTRL = 12'h000;
+  localparam bit [11:0] BACKOFF = 12'h004;
+  localparam bit [11:0] AGE_LIMIT = 12'h008;
+  localparam bit [11:0] STATUS = 12'h00c;
+  localparam int CORE_RESET_EDGES = 8;
+  localparam int AXIL_RESET_EDGES = 16;
+  localparam int QUIET_CYCLES = 40;
+  localparam int STALL_LIMIT = 4000;
+
+  real period_ns = 1.25;
+  string test_name = "random";
+  int seed = 1;
+  longint cycle_limit = 40000;
+  int core_resets = 0;
+
+  // expected registers and counter reads
+  bit [31:0] reg_ctrl = 1;
+  bit [31:0] reg_backoff = 8;
+  bit [31:0] reg_age = 64;
+  int exact_reads = 0;
+  int reset_reads = 0;
+  bit quiet_before_reset[NUM_SLICES] = '{default: 0};
+  bit [31:0] count_before_reset[NUM_SLICES][5];
+  bit [31:0] seen_count[NUM_SLICES][8];
+  int seen_epoch[NUM_SLICES][8];
+  longint seen_cycle[NUM_SLICES][8];
+
+  initial
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      for (int counter = 0; counter < 8; counter++) begin
+        if (counter < 5)
+          count_before_reset[slice][counter] = '0;
+        seen_count[slice][counter] = '0;
+        seen_epoch[slice][counter] = -1;
+        seen_cycle[slice][counter] = 0;
+      end
+
+  // clocks and resets
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic axil_rst_n = 0;
+  logic axil_phase = 0;
+  logic phase_sampled = 0;
+  logic axil_gate = 0;
+  logic axil_clk;
+
+  // cluster ports
+  logic              cl_req_valid[NUM_PORTS];
+  logic              cl_req_ready[NUM_PORTS];
+  logic [ADDR_W-1:0] cl_req_addr[NUM_PORTS];
+  logic [DATA_W-1:0] cl_req_compare[NUM_PORTS];
+  logic [DATA_W-1:0] cl_req_swap[NUM_PORTS];
+  logic [TAG_W-1:0]  cl_req_tag[NUM_PORTS];
+  logic              cl_rsp_valid[NUM_PORTS];
+  logic              cl_rsp_ready[NUM_PORTS];
+  logic [DATA_W-1:0] cl_rsp_data[NUM_PORTS];
+  logic [TAG_W-1:0]  cl_rsp_tag[NUM_PORTS];
+
+  // bank channels
+  logic              bank_req_valid[NUM_SLICES];
+  logic [ADDR_W-1:0] bank_req_addr[NUM_SLICES];
+  logic [DATA_W-1:0] bank_req_compare[NUM_SLICES];
+  logic [DATA_W-1:0] bank_req_swap[NUM_SLICES];
+  logic [ID_W-1:0]   bank_req_id[NUM_SLICES];
+  logic              bank_credit[NUM_SLICES];
+  logic              bank_rsp_valid[NUM_SLICES];
+  logic [ID_W-1:0]   bank_rsp_id[NUM_SLICES];
+  logic [DATA_W-1:0] bank_rsp_data[NUM_SLICES];
+  logic              bank_rsp_nack[NUM_SLICES];
+
+  // register port
+  logic        axil_awvalid;
+  logic        axil_awready;
+  logic [11:0] axil_awaddr;
+  logic        axil_wvalid;
+  logic        axil_wready;
+  logic [31:0] axil_wdata;
+  logic [3:0]  axil_wstrb;
+  logic        axil_bvalid;
+  logic        axil_bready;
+  logic [1:0]  axil_bresp;
+  logic        axil_arvalid;
+  logic        axil_arready;
+  logic [11:0] axil_araddr;
+  logic        axil_rvalid;
+  logic        axil_rready;
+  logic [31:0] axil_rdata;
+  logic [1:0]  axil_rresp;
+
+  logic                   scan_en = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  cas_sequencer dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .axil_phase(axil_phase),
+    .cl0_req_valid(cl_req_valid[0]),
+    .cl0_req_ready(cl_req_ready[0]),
+    .cl0_req_addr(cl_req_addr[0]),
+    .cl0_req_compare(cl_req_compare[0]),
+    .cl0_req_swap(cl_req_swap[0]),
+    .cl0_req_tag(cl_req_tag[0]),
+    .cl0_rsp_valid(cl_rsp_valid[0]),
+    .cl0_rsp_ready(cl_rsp_ready[0]),
+    .cl0_rsp_data(cl_rsp_data[0]),
+    .cl0_rsp_tag(cl_rsp_tag[0]),
+    .cl1_req_valid(cl_req_valid[1]),
+    .cl1_req_ready(cl_req_ready[1]),
+    .cl1_req_addr(cl_req_addr[1]),
+    .cl1_req_compare(cl_req_compare[1]),
+    .cl1_req_swap(cl_req_swap[1]),
+    .cl1_req_tag(cl_req_tag[1]),
+    .cl1_rsp_valid(cl_rsp_valid[1]),
+    .cl1_rsp_ready(cl_rsp_ready[1]),
+    .cl1_rsp_data(cl_rsp_data[1]),
+    .cl1_rsp_tag(cl_rsp_tag[1]),
+    .cl2_req_valid(cl_req_valid[2]),
+    .cl2_req_ready(cl_req_ready[2]),
+    .cl2_req_addr(cl_req_addr[2]),
+    .cl2_req_compare(cl_req_compare[2]),
+    .cl2_req_swap(cl_req_swap[2]),
+    .cl2_req_tag(cl_req_tag[2]),
+    .cl2_rsp_valid(cl_rsp_valid[2]),
+    .cl2_rsp_ready(cl_rsp_ready[2]),
+    .cl2_rsp_data(cl_rsp_data[2]),
+    .cl2_rsp_tag(cl_rsp_tag[2]),
+    .cl3_req_valid(cl_req_valid[3]),
+    .cl3_req_ready(cl_req_ready[3]),
+    .cl3_req_addr(cl_req_addr[3]),
+    .cl3_req_compare(cl_req_compare[3]),
+    .cl3_req_swap(cl_req_swap[3]),
+    .cl3_req_tag(cl_req_tag[3]),
+    .cl3_rsp_valid(cl_rsp_valid[3]),
+    .cl3_rsp_ready(cl_rsp_ready[3]),
+    .cl3_rsp_data(cl_rsp_data[3]),
+    .cl3_rsp_tag(cl_rsp_tag[3]),
+    .bank0_req_valid(bank_req_valid[0]),
+    .bank0_req_addr(bank_req_addr[0]),
+    .bank0_req_compare(bank_req_compare[0]),
+    .bank0_req_swap(bank_req_swap[0]),
+    .bank0_req_id(bank_req_id[0]),
+    .bank0_credit(bank_credit[0]),
+    .bank0_rsp_valid(bank_rsp_valid[0]),
+    .bank0_rsp_id(bank_rsp_id[0]),
+    .bank0_rsp_data(bank_rsp_data[0]),
+    .bank0_rsp_nack(bank_rsp_nack[0]),
+    .bank1_req_valid(bank_req_valid[1]),
+    .bank1_req_addr(bank_req_addr[1]),
+    .bank1_req_compare(bank_req_compare[1]),
+    .bank1_req_swap(bank_req_swap[1]),
+    .bank1_req_id(bank_req_id[1]),
+    .bank1_credit(bank_credit[1]),
+    .bank1_rsp_valid(bank_rsp_valid[1]),
+    .bank1_rsp_id(bank_rsp_id[1]),
+    .bank1_rsp_data(bank_rsp_data[1]),
+    .bank1_rsp_nack(bank_rsp_nack[1]),
+    .bank2_req_valid(bank_req_valid[2]),
+    .bank2_req_addr(bank_req_addr[2]),
+    .bank2_req_compare(bank_req_compare[2]),
+    .bank2_req_swap(bank_req_swap[2]),
+    .bank2_req_id(bank_req_id[2]),
+    .bank2_credit(bank_credit[2]),
+    .bank2_rsp_valid(bank_rsp_valid[2]),
+    .bank2_rsp_id(bank_rsp_id[2]),
+    .bank2_rsp_data(bank_rsp_data[2]),
+    .bank2_rsp_nack(bank_rsp_nack[2]),
+    .bank3_req_valid(bank_req_valid[3]),
+    .bank3_req_addr(bank_req_addr[3]),
+    .bank3_req_compare(bank_req_compare[3]),
+    .bank3_req_swap(bank_req_swap[3]),
+    .bank3_req_id(bank_req_id[3]),
+    .bank3_credit(bank_credit[3]),
+    .bank3_rsp_valid(bank_rsp_valid[3]),
+    .bank3_rsp_id(bank_rsp_id[3]),
+    .bank3_rsp_data(bank_rsp_data[3]),
+    .bank3_rsp_nack(bank_rsp_nack[3]),
+    .bank4_req_valid(bank_req_valid[4]),
+    .bank4_req_addr(bank_req_addr[4]),
+    .bank4_req_compare(bank_req_compare[4]),
+    .bank4_req_swap(bank_req_swap[4]),
+    .bank4_req_id(bank_req_id[4]),
+    .bank4_credit(bank_credit[4]),
+    .bank4_rsp_valid(bank_rsp_valid[4]),
+    .bank4_rsp_id(bank_rsp_id[4]),
+    .bank4_rsp_data(bank_rsp_data[4]),
+    .bank4_rsp_nack(bank_rsp_nack[4]),
+    .bank5_req_valid(bank_req_valid[5]),
+    .bank5_req_addr(bank_req_addr[5]),
+    .bank5_req_compare(bank_req_compare[5]),
+    .bank5_req_swap(bank_req_swap[5]),
+    .bank5_req_id(bank_req_id[5]),
+    .bank5_credit(bank_credit[5]),
+    .bank5_rsp_valid(bank_rsp_valid[5]),
+    .bank5_rsp_id(bank_rsp_id[5]),
+    .bank5_rsp_data(bank_rsp_data[5]),
+    .bank5_rsp_nack(bank_rsp_nack[5]),
+    .bank6_req_valid(bank_req_valid[6]),
+    .bank6_req_addr(bank_req_addr[6]),
+    .bank6_req_compare(bank_req_compare[6]),
+    .bank6_req_swap(bank_req_swap[6]),
+    .bank6_req_id(bank_req_id[6]),
+    .bank6_credit(bank_credit[6]),
+    .bank6_rsp_valid(bank_rsp_valid[6]),
+    .bank6_rsp_id(bank_rsp_id[6]),
+    .bank6_rsp_data(bank_rsp_data[6]),
+    .bank6_rsp_nack(bank_rsp_nack[6]),
+    .bank7_req_valid(bank_req_valid[7]),
+    .bank7_req_addr(bank_req_addr[7]),
+    .bank7_req_compare(bank_req_compare[7]),
+    .bank7_req_swap(bank_req_swap[7]),
+    .bank7_req_id(bank_req_id[7]),
+    .bank7_credit(bank_credit[7]),
+    .bank7_rsp_valid(bank_rsp_valid[7]),
+    .bank7_rsp_id(bank_rsp_id[7]),
+    .bank7_rsp_data(bank_rsp_data[7]),
+    .bank7_rsp_nack(bank_rsp_nack[7]),
+    .axil_rst_n(axil_rst_n),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_awaddr(axil_awaddr),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_bresp(axil_bresp),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_araddr(axil_araddr),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_cluster
+    cas_cluster #(
+      .INDEX(port)
+    ) u_cluster (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .req_valid(cl_req_valid[port]),
+      .req_ready(cl_req_ready[port]),
+      .req_addr(cl_req_addr[port]),
+      .req_compare(cl_req_compare[port]),
+      .req_swap(cl_req_swap[port]),
+      .req_tag(cl_req_tag[port]),
+      .rsp_valid(cl_rsp_valid[port]),
+      .rsp_ready(cl_rsp_ready[port]),
+      .rsp_data(cl_rsp_data[port]),
+      .rsp_tag(cl_rsp_tag[port])
+    );
+  end
+
+  for (genvar bank = 0; bank < NUM_SLICES; bank++) begin : g_bank
+    cas_bank #(
+      .INDEX(bank)
+    ) u_bank (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .req_valid(bank_req_valid[bank]),
+      .req_addr(bank_req_addr[bank]),
+      .req_compare(bank_req_compare[bank]),
+      .req_swap(bank_req_swap[bank]),
+      .req_id(bank_req_id[bank]),
+      .credit(bank_credit[bank]),
+      .rsp_valid(bank_rsp_valid[bank]),
+      .rsp_id(bank_rsp_id[bank]),
+      .rsp_data(bank_rsp_data[bank]),
+      .rsp_nack(bank_rsp_nack[bank])
+    );
+  end
+
+  cas_axil_master u_axil (
+    .core_clk(core_clk),
+    .edge_ahead(phase_sampled),
+    .edge_now(axil_gate),
+    .axil_clk(axil_clk),
+    .axil_rst_n(axil_rst_n),
+    .awvalid(axil_awvalid),
+    .awready(axil_awready),
+    .awaddr(axil_awaddr),
+    .wvalid(axil_wvalid),
+    .wready(axil_wready),
+    .wdata(axil_wdata),
+    .wstrb(axil_wstrb),
+    .bvalid(axil_bvalid),
+    .bready(axil_bready),
+    .bresp(axil_bresp),
+    .arvalid(axil_arvalid),
+    .arready(axil_arready),
+    .araddr(axil_araddr),
+    .rvalid(axil_rvalid),
+    .rready(axil_rready),
+    .rdata(axil_rdata),
+    .rresp(axil_rresp)
+  );
+
+  // an AXI clock edge follows every edge that samples axil_phase high
+  always @(posedge core_clk)
+    axil_phase <= ~axil_phase;
+
+  always @(posedge core_clk)
+    phase_sampled <= axil_phase;
+
+  always @(negedge core_clk)
+    axil_gate <= phase_sampled;
+
+  assign axil_clk = core_clk & axil_gate;
+
+  // The count moves at the rising edge, so the processes of that edge and of the falling edge before it read one value.
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // core reset edges
+  always @(posedge core_clk) begin
+    if (!core_rst_n && !core_in_reset) begin
+      core_in_reset = 1;
+      core_reset_start = cycle;
+      core_resets++;
+      model.core_reset();
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        quiet_before_reset[slice] = last_event[slice] < cycle - QUIET_CYCLES;
+        for (int counter = 0; counter < 5; counter++)
+          count_before_reset[slice][counter] = bench_count(slice, counter);
+      end
+      clear_counts();
+    end else if (core_rst_n && core_in_reset) begin
+      core_in_reset = 0;
+      core_reset_end = cycle;
+    end
+  end
+
+  // watchdog
+  always @(posedge core_clk) begin
+    if (cycle >= cycle_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+      finish_bench();
+    end
+    if (model.pending() != 0 && !core_in_reset && cycle - last_return > STALL_LIMIT && cycle - core_reset_end > STALL_LIMIT) begin
+      fail($sformatf("watchdog: %0d lanes outstanding and no response for %0d cycles", model.pending(), STALL_LIMIT));
+      model.list_outstanding(8);
+      finish_bench();
+    end
+  end
+
+  // port assertions
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port_checks
+    always @(posedge core_clk)
+      if (core_rst_n && core_reset_end >= 0)
+        // assertion
+        assert (!$isunknown({cl_req_ready[port], cl_rsp_valid[port]}))
+        else fail($sformatf("cl%0d_req_ready or cl%0d_rsp_valid is unknown", port, port));
+  end
+
+  for (genvar bank = 0; bank < NUM_SLICES; bank++) begin : g_bank_checks
+    always @(posedge core_clk)
+      if (core_rst_n && core_reset_end >= 0)
+        // assertion
+        assert (!$isunknown(bank_req_valid[bank]))
+        else fail($sformatf("bank%0d_req_valid is unknown", bank));
+  end
+
+  function automatic void finish_bench();
+    int unsigned returned = 0;
+    collect_model_errors();
+    for (int port = 0; port < NUM_PORTS; port++)
+      returned += port_returns[port];
+    $display("test %s seed %0d: %0d lanes accepted, %0d responses, %0d core resets, %0d cycles, %0d errors",
+             test_name, seed, model.next_serial, returned, core_resets, cycle, errors);
+    $display("most NACKs of one lane %0d, longest backoff checked %0d cycles, counter reads %0d exact and %0d across a core reset",
+             model.most_nacks, model.longest_backoff, exact_reads, reset_reads);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endfunction
+
+  function automatic bit writable(bit [11:0] addr);
+    return addr == CTRL || addr == BACKOFF || addr == AGE_LIMIT;
+  endfunction
+
+  function automatic bit is_counter(bit [11:0] addr);
+    return addr >= 12'h100 && addr <= 12'h1fc && addr[1:0] == 2'b00;
+  endfunction
+
+  function automatic bit readable(bit [11:0] addr);
+    return writable(addr) || addr == STATUS || is_counter(addr);
+  endfunction
+
+  function automatic bit [11:0] counter_addr(int slice, int counter);
+    return 12'h100 + 12'(slice * 32 + counter * 4);
+  endfunction
+
+  function automatic bit [31:0] register_value(bit [11:0] addr);
+    case (addr)
+      CTRL: return reg_ctrl;
+      BACKOFF: return reg_backoff;
+      AGE_LIMIT: return reg_age;
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] bench_count(int slice, int counter);
+    case (counter)
+      0: return accepted_count[slice];
+      1: return issued_count[slice];
+      2: return nack_count[slice];
+      3: return returned_count[slice];
+      4: return retry_count[slice];
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic void registers_reset();
+    reg_ctrl = 1;
+    reg_backoff = 8;
+    reg_age = 64;
+    model.set_backoff(8, cycle);
+    if (!ctrl_enable) begin
+      ctrl_enable = 1;
+      ctrl_changed = cycle;
+    end
+  endfunction
+
+  // resets change half a cycle away from the edges that sample them
+  task automatic core_reset(int edges, bit first_access = 1);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    repeat (2) @(negedge core_clk);
+    if (first_access)
+      for (int port = 0; port < NUM_PORTS; port++)
+        push_lane(port, fresh_addr(2 * port + $urandom_range(0, 1)), 0, ctrl_enable);
+    repeat (edges - 2) @(negedge core_clk);
+    core_rst_n = 1;
+  endtask
+
+  task automatic axil_reset(int edges);
+    u_axil.before_edge();
+    axil_rst_n = 0;
+    u_axil.after_edge();
+    registers_reset();
+    repeat (edges) u_axil.before_edge();
+    axil_rst_n = 1;
+  endtask
+
+  task automatic power_up_reset(int core_edges = 24, int axil_edges = 20);
+    fork
+      begin
+        repeat (core_edges) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1;
+      end
+      begin
+        repeat (axil_edges) @(posedge axil_clk);
+        u_axil.before_edge();
+        axil_rst_n = 1;
+      end
+    join
+    repeat (12) @(posedge core_clk);
+  endtask
+
+  task automatic idle(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_answered(int limit = 3000);
+    longint start = cycle;
+    while ((model.pending() != 0 || scripted() != 0) && cycle - start < limit)
+      @(posedge core_clk);
+    if (model.pending() != 0 || scripted() != 0) begin
+      fail($sformatf("%0d lanes unanswered and %0d not taken after %0d cycles", model.pending(), scripted(), limit));
+      model.list_outstanding(8);
+      collect_model_errors();
+    end
+  endtask
+
+  task automatic drain(int limit = 6000);
+    stop_traffic();
+    hot_pct = 0;
+    storm_until = -1;
+    nack_left.delete();
+    credit_delay_max = 0;
+    for (int bank = 0; bank < NUM_SLICES; bank++) begin
+      nack_pct[bank] = 0;
+      credit_hold[bank] = 0;
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      rsp_ready_pct[port] = 100;
+      slice_mask[port] = '1;
+    end
+    wait_answered(limit);
+    idle(8);
+  endtask
+
+  task automatic write_register(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hf);
+    bit [1:0] resp;
+    bit done;
+    bit [31:0] mask;
+    bit [31:0] merged;
+    // the port checks wait while a new enable may be taking effect
+    if (addr == CTRL)
+      ctrl_changed = cycle + 1000;
+    u_axil.write(addr, data, strb, $urandom_range(0, 2), resp, done);
+    if (addr == CTRL)
+      ctrl_changed = cycle;
+    if (!done)
+      return;
+    if (!writable(addr)) begin
+      if (resp != SLVERR)
+        fail($sformatf("write to %h answered %b, not SLVERR", addr, resp));
+      return;
+    end
+    if (resp != OKAY)
+      fail($sformatf("write to %h answered %b, not OKAY", addr, resp));
+    for (int lane = 0; lane < 4; lane++)
+      mask[8 * lane +: 8] = {8{strb[lane]}};
+    merged = (register_value(addr) & ~mask) | (data & mask);
+    case (addr)
+      CTRL: begin
+        reg_ctrl = merged & 32'h1;
+        if (ctrl_enable != reg_ctrl[0]) begin
+          ctrl_enable = reg_ctrl[0];
+          ctrl_changed = cycle;
+        end
+      end
+      BACKOFF: begin
+        reg_backoff = merged & 32'hff;
+        model.set_backoff(int'(reg_backoff), cycle);
+      end
+      AGE_LIMIT: reg_age = merged & 32'hff;
+      default: ;
+    endcase
+  endtask
+
+  function automatic void check_counter(int slice, int counter, bit [31:0] data, bit [1:0] resp, longint ar_cycle, longint r_cycle);
+    longint reset_start = core_reset_start;
+    longint reset_end = core_in_reset ? r_cycle + 1000 : core_reset_end;
+    bit started_before = ar_cycle < reset_start;
+    bit must_fail = (started_before && r_cycle > reset_start + 6) || (!started_before && ar_cycle < reset_end - 1);
+    bit either = (started_before && r_cycle >= reset_start && r_cycle <= reset_start + 6) || (ar_cycle >= reset_end - 1 && ar_cycle <= reset_end + 10);
+    bit quiet = last_event[slice] < ar_cycle - QUIET_CYCLES && reset_end < ar_cycle - QUIET_CYCLES;
+    string name = $sformatf("counter %0d of slice %0d", counter, slice);
+
+    if (must_fail) begin
+      reset_reads++;
+      if (resp != SLVERR || data != 0)
+        fail($sformatf("%s read across a core reset gave %b, %h, not SLVERR and 0", name, resp, data));
+      return;
+    end
+    if (resp == SLVERR && either) begin
+      reset_reads++;
+      if (data != 0)
+        fail($sformatf("%s gave SLVERR with data %h", name, data));
+      return;
+    end
+    // an answer that was on its way when the reset started holds the count from before it
+    if (either && r_cycle <= reset_start + 6 && ar_cycle < reset_start - 1 && quiet_before_reset[slice] && counter < 5
+        && data != count_before_reset[slice][counter])
+      fail($sformatf("%s is %0d just before a core reset, expected %0d", name, data, count_before_reset[slice][counter]));
+    if (either)
+      return;
+    if (resp != OKAY) begin
+      fail($sformatf("%s read gave %b, not OKAY", name, resp));
+      return;
+    end
+    if (quiet)
+      exact_reads++;
+    if (quiet && counter < 5 && data != bench_count(slice, counter))
+      fail($sformatf("%s is %0d, expected %0d", name, data, bench_count(slice, counter)));
+    if (quiet && counter >= 5 && !busy_since_reset[slice] && data != 0)
+      fail($sformatf("%s is %0d with no traffic since the core reset", name, data));
+    if (quiet && counter >= 5 && seen_epoch[slice][counter] == core_resets && seen_cycle[slice][counter] > last_event[slice] && data != seen_count[slice][counter])
+      fail($sformatf("%s moved from %0d to %0d with no traffic", name, seen_count[slice][counter], data));
+    if (seen_epoch[slice][counter] == core_resets && data < seen_count[slice][counter])
+      fail($sformatf("%s went back from %0d to %0d", name, seen_count[slice][counter], data));
+    seen_count[slice][counter] = data;
+    seen_epoch[slice][counter] = core_resets;
+    seen_cycle[slice][counter] = ar_cycle;
+  endfunction
+
+  function automatic void check_status(bit [31:0] data, bit [1:0] resp, longint ar_cycle, longint r_cycle);
+    longint reset_end = core_in_reset ? r_cycle + 1000 : core_reset_end;
+    if (resp != OKAY)
+      fail($sformatf("STATUS read gave %b", resp));
+    if (data[31:1] != 0)
+      fail($sformatf("STATUS reads %h, its upper bits set", data));
+    if (ar_cycle >= core_reset_start + 8 && r_cycle <= reset_end && data[0] != 1)
+      fail("STATUS reads 0 during a core reset");
+    if (ar_cycle >= reset_end + 16 && ar_cycle > core_reset_start && data[0] != 0)
+      fail("STATUS reads 1 after the core reset ended");
+  endfunction
+
+  task automatic read_register(bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit done);
+    u_axil.read(addr, data, resp, done);
+    if (!done)
+      return;
+    if (!readable(addr)) begin
+      if (resp != SLVERR || data != 0)
+        fail($sformatf("read of %h gave %b, %h, not SLVERR and 0", addr, resp, data));
+    end else if (is_counter(addr)) begin
+      check_counter(int'(addr[7:5]), int'(addr[4:2]), data, resp, u_axil.last_ar_cycle, u_axil.last_r_cycle);
+    end else if (addr == STATUS) begin
+      check_status(data, resp, u_axil.last_ar_cycle, u_axil.last_r_cycle);
+    end else begin
+      if (resp != OKAY)
+        fail($sformatf("read of %h gave %b, not OKAY", addr, resp));
+      if (data != register_value(addr))
+        fail($sformatf("register %h reads %h, expected %h", addr, data, register_value(addr)));
+    end
+  endtask
+
+  task automatic read(bit [11:0] addr);
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit done;
+    read_register(addr, data, resp, done);
+  endtask
+
+  task automatic expect_counter_above(int slice, int counter, bit [31:0] least);
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit done;
+    read_register(counter_addr(slice, counter), data, resp, done);
+    if (!done || resp != OKAY || data <= least)
+      fail($sformatf("counter %0d of slice %0d reads %0d (response %b), expected above %0d", counter, slice, data, resp, least));
+  endtask
+
+  task automatic read_counters(int slice);
+    for (int counter = 0; counter < 8; counter++)
+      read(counter_addr(slice, counter));
+  endtask
+
+  task automatic read_settings();
+    read(CTRL);
+    read(BACKOFF);
+    read(AGE_LIMIT);
+    read(STATUS);
+  endtask
+
+  function automatic void print_figure(string name, real value);
+    $display("FIGURE %s %0.2f", name, value);
+  endfunction
+
+  // sustained load, then idle
+  task automatic run_workload();
+    localparam int ACCEPT_WINDOW = 2000;
+    localparam int ISSUE_WINDOW = 1000;
+    localparam int MIXED_WINDOW = 600;
+    localparam int IDLE_WINDOW = 1000;
+    localparam int ISSUE_SLICE = 3;
+    int unsigned accepted = 0;
+    int unsigned issued = 0;
+    int most = 0;
+    realtime full_start;
+    realtime full_end;
+    realtime idle_start;
+    realtime idle_end;
+
+    power_up_reset();
+
+    latency_min = 4;
+    latency_max = BANK_ROUND_TRIP;
+    start_traffic(100);
+    idle(300);
+    measure_ports = 1;
+    full_start = $realtime;
+    idle(ACCEPT_WINDOW);
+    measure_ports = 0;
+    full_end = $realtime;
+    for (int port = 0; port < NUM_PORTS; port++)
+      accepted += port_accepts[port];
+    drain();
+
+    for (int port = 0; port < NUM_PORTS; port++)
+      slice_mask[port] = 1 << ISSUE_SLICE;
+    latency_min = BANK_ROUND_TRIP;
+    start_traffic(100);
+    idle(300);
+    measure_issue = 1;
+    idle(ISSUE_WINDOW);
+    measure_issue = 0;
+    issued = bank_issues[ISSUE_SLICE];
+
+    // the same load with NACKs, so that retry heads and fresh lanes take turns at the issue stage
+    nack_pct[ISSUE_SLICE] = 10;
+    idle(100);
+    bank_issues[ISSUE_SLICE] = 0;
+    measure_issue = 1;
+    idle(MIXED_WINDOW);
+    measure_issue = 0;
+    drain();
+
+    latency_min = 2;
+    latency_max = 2;
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        push_lane(port, fresh_addr(slice), cycle + 1, 0, 1);
+        wait_answered(200);
+        idle(4);
+      end
+    foreach (probe_lanes[index])
+      if (probe_lanes[index].first_issue - probe_lanes[index].accepted > most)
+        most = int'(probe_lanes[index].first_issue - probe_lanes[index].accepted);
+    if (probe_lanes.size() != NUM_SLICES * NUM_PORTS)
+      fail($sformatf("%0d of %0d latency lanes were measured", probe_lanes.size(), NUM_SLICES * NUM_PORTS));
+    latency_min = 1;
+    latency_max = BANK_ROUND_TRIP;
+
+    drain();
+    idle(50);
+    idle_start = $realtime;
+    idle(IDLE_WINDOW);
+    idle_end = $realtime;
+
+    print_figure("port_accept_pct", 100.0 * real'(accepted) / real'(NUM_PORTS * ACCEPT_WINDOW));
+    print_figure("slice_issue_pct", 100.0 * real'(issued) / real'(ISSUE_WINDOW));
+    print_figure("slice_issue_mixed_pct", 100.0 * real'(bank_issues[ISSUE_SLICE]) / real'(MIXED_WINDOW));
+    print_figure("fresh_latency_cycles", real'(most));
+    print_figure("full_start_ns", full_start);
+    print_figure("full_end_ns", full_end);
+    print_figure("idle_start_ns", idle_start);
+    print_figure("idle_end_ns", idle_end);
+  endtask
+
+  // The second lane of an address is offered at each gap after the first, so that it reaches the table in every
+  // cycle around the retire, or the NACK, of the first.
+  task automatic sweep_pairs(int latency, int first_gap, int last_gap, bit nack_first, inout int trial);
+    bit [ADDR_W-1:0] addr;
+    latency_min = latency;
+    latency_max = latency;
+    for (int gap = first_gap; gap <= last_gap; gap++) begin
+      addr = fresh_addr(trial % NUM_SLICES);
+      if (nack_first)
+        nack_left[addr] = 1;
+      push_lane(trial % NUM_PORTS, addr, cycle + 1);
+      push_lane((trial + 1) % NUM_PORTS, addr, cycle + 1 + gap);
+      trial++;
+      wait_answered(400);
+    end
+    latency_min = 1;
+    latency_max = BANK_ROUND_TRIP;
+  endtask
+
+  // same-address pairs, link and retire in one cycle, one address from several ports at once
+  task automatic run_same_address();
+    int trial = 0;
+    bit [ADDR_W-1:0] addr;
+    bit [ADDR_W-1:0] other;
+
+    power_up_reset();
+    write_register(BACKOFF, 2);
+
+    sweep_pairs(3, 0, 14, 0, trial);
+    sweep_pairs(BANK_ROUND_TRIP, 8, 34, 0, trial);
+    sweep_pairs(5, 0, 22, 1, trial);
+
+    // one address from two and from four ports in the same cycle
+    for (int round = 0; round < 16; round++) begin
+      addr = fresh_addr(round % NUM_SLICES);
+      for (int port = 0; port < NUM_PORTS; port++)
+        if (round >= 8 || port == round % NUM_PORTS || port == (round + 1) % NUM_PORTS)
+          push_lane(port, addr, cycle + 3);
+      wait_answered(400);
+    end
+
+    // chains on two addresses of one line from every port
+    addr = fresh_addr(5);
+    other = addr_in_line(addr, addr[5:3] + 1);
+    for (int lane = 0; lane < 12; lane++)
+      for (int port = 0; port < NUM_PORTS; port++)
+        push_lane(port, (lane + port) % 2 ? addr : other, 0);
+    nack_pct[5] = 15;
+    wait_answered(3000);
+    nack_pct[5] = 0;
+
+    // back-to-back pairs from one port
+    for (int round = 0; round < 8; round++) begin
+      addr = fresh_addr(round);
+      push_lane(round % NUM_PORTS, addr, 0);
+      push_lane(round % NUM_PORTS, addr, 0);
+      push_lane(round % NUM_PORTS, fresh_addr((round + 1) % NUM_SLICES), 0);
+      push_lane(round % NUM_PORTS, addr, 0);
+    end
+    wait_answered(1000);
+
+    start_traffic(50);
+    hot_addrs = {addr, other};
+    hot_pct = 30;
+    idle(600);
+    drain();
+    read_counters(5);
+  endtask
+
+  // a hot address with NACK storms
+  task automatic run_hot_nack();
+    localparam int HOT_SLICE = 6;
+    bit [ADDR_W-1:0] hot;
+    bit [ADDR_W-1:0] lone;
+
+    power_up_reset();
+    write_register(BACKOFF, 2);
+    write_register(AGE_LIMIT, 12);
+
+    hot = fresh_addr(HOT_SLICE);
+    hot_addrs = {hot, addr_in_line(hot, hot[5:3] + 1), addr_in_line(hot, hot[5:3] + 2)};
+    hot_pct = 35;
+    match_pct = 70;
+    nack_pct[HOT_SLICE] = 20;
+    start_traffic(60);
+    for (int storm = 0; storm < 3; storm++) begin
+      storm_line = hot[ADDR_W-1:6];
+      storm_until = cycle + 300;
+      idle(420);
+    end
+    read_counters(HOT_SLICE);
+    drain();
+    match_pct = 50;
+
+    // retries saturate at 15
+    write_register(BACKOFF, 1);
+    lone = fresh_addr(HOT_SLICE);
+    nack_left[lone] = 18;
+    push_lane(1, lone, 0);
+    push_lane(2, lone, 0);
+    push_lane(3, lone, 0);
+    wait_answered(3000);
+
+    // backoff saturates at 255 cycles
+    write_register(BACKOFF, 80);
+    lone = fresh_addr(HOT_SLICE);
+    nack_left[lone] = 3;
+    push_lane(0, lone, 0);
+    push_lane(1, fresh_addr(HOT_SLICE), 0);
+    wait_answered(3000);
+    drain();
+    read_counters(HOT_SLICE);
+  endtask
+
+  // full table, then full retry queue
+  task automatic run_full();
+    localparam int FULL_SLICE = 4;
+    bit [ADDR_W-1:0] addrs[16];
+
+    power_up_reset();
+    write_register(BACKOFF, 4);
+    latency_min = 4;
+    latency_max = 8;
+
+    nack_pct[FULL_SLICE] = 100;
+    for (int lane = 0; lane < 10; lane++)
+      for (int port = 0; port < NUM_PORTS; port++)
+        push_lane(port, fresh_addr(FULL_SLICE), 0);
+    for (int port = 0; port < NUM_PORTS; port++)
+      slice_mask[port] = ~(1 << FULL_SLICE);
+    start_traffic(30);
+    idle(500);
+    expect_counter_above(FULL_SLICE, 6, 0);
+    stop_traffic();
+    nack_pct[FULL_SLICE] = 0;
+    wait_answered(3000);
+
+    foreach (addrs[index])
+      addrs[index] = fresh_addr(FULL_SLICE);
+    nack_pct[FULL_SLICE] = 100;
+    for (int lane = 0; lane < 48; lane++)
+      for (int port = 0; port < NUM_PORTS; port++)
+        push_lane(port, addrs[(lane * NUM_PORTS + port) % 16], 0);
+    idle(700);
+    expect_counter_above(FULL_SLICE, 7, 0);
+    nack_pct[FULL_SLICE] = 0;
+    wait_answered(4000);
+    drain();
+    read_counters(FULL_SLICE);
+  endtask
+
+  // a bank that keeps its credits
+  task automatic run_no_credit();
+    localparam int DRY_SLICE = 5;
+
+    power_up_reset();
+    credit_hold[DRY_SLICE] = 1;
+    start_traffic(40);
+    idle(400);
+    expect_counter_above(DRY_SLICE, 5, 0);
+    credit_hold[DRY_SLICE] = 0;
+    idle(400);
+
+    for (int bank = 0; bank < NUM_SLICES; bank++)
+      credit_hold[bank] = 1;
+    idle(250);
+    for (int bank = 0; bank < NUM_SLICES; bank++)
+      credit_hold[bank] = 0;
+    idle(300);
+
+    credit_delay_max = 60;
+    idle(600);
+    drain();
+    read_counters(DRY_SLICE);
+  endtask
+
+  // one response port that stops
+  task automatic run_rsp_stall();
+    localparam int STALLED = 2;
+    localparam int WINDOW = 800;
+    int returned_before[NUM_PORTS];
+
+    power_up_reset();
+
+    // the stalled port loads slice 0 only, the others every other slice
+    rsp_ready_pct[STALLED] = 0;
+    for (int port = 0; port < NUM_PORTS; port++)
+      slice_mask[port] = port == STALLED ? 8'h01 : 8'hfe;
+    start_traffic(70);
+    idle(200);
+    returned_before = port_returns;
+    idle(WINDOW);
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (port != STALLED && port_returns[port] - returned_before[port] < WINDOW / 3)
+        fail($sformatf("port %0d returned %0d lanes in %0d cycles while port %0d was stalled", port, port_returns[port] - returned_before[port], WINDOW, STALLED));
+    if (port_returns[STALLED] != 0)
+      fail($sformatf("port %0d returned lanes while its ready was low", STALLED));
+    stop_traffic();
+    rsp_ready_pct[STALLED] = 100;
+    wait_answered(3000);
+
+    // a burst within the quota, then the other ports load every slice
+    rsp_ready_pct[STALLED] = 0;
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      for (int lane = 0; lane < 6; lane++)
+        push_lane(STALLED, fresh_addr(slice), 0);
+    idle(150);
+    for (int port = 0; port < NUM_PORTS; port++)
+      slice_mask[port] = '1;
+    offer_pct = '{60, 60, 0, 60};
+    idle(100);
+    returned_before = port_returns;
+    idle(WINDOW);
+    for (int port = 0; port < NUM_PORTS; port++)
+      if (port != STALLED && port_returns[port] - returned_before[port] < WINDOW / 3)
+        fail($sformatf("port %0d returned %0d lanes in %0d cycles while port %0d held its quota", port, port_returns[port] - returned_before[port], WINDOW, STALLED));
+    stop_traffic();
+    rsp_ready_pct[STALLED] = 100;
+    wait_answered(3000);
+
+    // every port takes responses at random
+    rsp_ready_pct = '{50, 30, 70, 10};
+    start_traffic(80);
+    idle(600);
+    drain();
+  endtask
+
+  // register access, counters, SLVERR
+  task automatic run_axil();
+    bit [11:0] unmapped[$] = {12'h010, 12'h014, 12'h0fc, 12'h200, 12'h204, 12'h7fc, 12'hffc};
+    int unsigned taken;
+
+    power_up_reset();
+    read_settings();
+
+    // whole and partial writes in every channel order
+    write_register(BACKOFF, 32'h1234_5678);
+    read(BACKOFF);
+    write_register(BACKOFF, 32'h0000_ab00, 4'b0010);
+    read(BACKOFF);
+    write_register(BACKOFF, 32'h0000_00c3, 4'b0001);
+    read(BACKOFF);
+    write_register(BACKOFF, 32'h0000_0011, 4'b0000);
+    read(BACKOFF);
+    write_register(AGE_LIMIT, 32'hffff_ff21);
+    read(AGE_LIMIT);
+    write_register(AGE_LIMIT, 32'h0000_0099, 4'b1110);
+    read(AGE_LIMIT);
+    write_register(CTRL, 32'hffff_fffe);
+    read(CTRL);
+    write_register(CTRL, 32'h0000_0001, 4'b0001);
+    read(CTRL);
+    for (int round = 0; round < 6; round++) begin
+      write_register(round % 2 ? BACKOFF : AGE_LIMIT, $urandom, 4'($urandom));
+      read(round % 2 ? BACKOFF : AGE_LIMIT);
+    end
+
+    // read-only and unmapped addresses
+    write_register(STATUS, 32'h1);
+    write_register(counter_addr(0, 0), 32'h55);
+    write_register(counter_addr(7, 7), 32'h55);
+    foreach (unmapped[index]) begin
+      write_register(unmapped[index], 32'hffff_ffff);
+      read(unmapped[index]);
+    end
+    read_settings();
+
+    // CTRL.enable holds every port, lanes already taken complete
+    write_register(BACKOFF, 6);
+    start_traffic(80);
+    idle(200);
+    write_register(CTRL, 0);
+    idle(60);
+    stop_traffic();
+    for (int port = 0; port < NUM_PORTS; port++)
+      push_lane(port, fresh_addr(port), 0);
+    idle(400);
+    if (model.pending() != 0)
+      fail($sformatf("%0d lanes still open 400 cycles after CTRL.enable was cleared", model.pending()));
+    taken = model.next_serial;
+    idle(100);
+    if (model.next_serial != taken)
+      fail("a lane was taken while CTRL.enable was 0");
+    write_register(CTRL, 1);
+    wait_answered(500);
+
+    // known counts in every slice, then every counter
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      nack_pct[slice] = slice * 5;
+      for (int lane = 0; lane <= slice; lane++)
+        push_lane(lane % NUM_PORTS, fresh_addr(slice), 0);
+    end
+    wait_answered(2000);
+    idle(QUIET_CYCLES + 10);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      read_counters(slice);
+
+    // counters read under traffic
+    start_traffic(50);
+    for (int round = 0; round < 24; round++)
+      read(counter_addr($urandom_range(0, 7), $urandom_range(0, 7)));
+    drain();
+    idle(QUIET_CYCLES + 10);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      read_counters(slice);
+  endtask
+
+  // core reset alone, in mid-traffic
+  task automatic run_core_reset();
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit done;
+
+    power_up_reset();
+    write_register(BACKOFF, 5);
+    write_register(AGE_LIMIT, 33);
+
+    for (int round = 0; round < 4; round++) begin
+      nack_pct = '{10, 10, 10, 10, 10, 10, 10, 10};
+      start_traffic(60);
+      idle($urandom_range(150, 400));
+      stop_traffic();
+      core_reset(round == 0 ? CORE_RESET_EDGES : $urandom_range(CORE_RESET_EDGES, 14));
+      idle(12);
+      start_traffic(60);
+      idle(100);
+    end
+    stop_traffic();
+
+    // register access during a long core reset
+    fork
+      core_reset(60, 0);
+      begin
+        idle(12);
+        read(STATUS);
+        write_register(BACKOFF, 9);
+        read(counter_addr(3, 0));
+        read(BACKOFF);
+      end
+    join
+    idle(20);
+    read_settings();
+    drain();
+
+    // a counter read under way when the reset starts
+    for (int round = 0; round < 3; round++) begin
+      fork
+        read(counter_addr(round + 1, 0));
+        begin
+          idle(4 + 2 * round);
+          core_reset(CORE_RESET_EDGES, 0);
+        end
+      join
+      idle(30);
+    end
+
+    // settings kept, counters cleared
+    read_settings();
+    idle(QUIET_CYCLES + 10);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      read_counters(slice);
+
+    // CTRL.enable kept over a reset
+    write_register(CTRL, 0);
+    idle(20);
+    core_reset(CORE_RESET_EDGES, 0);
+    push_lane(0, fresh_addr(1), 0);
+    idle(60);
+    if (model.pending() != 0)
+      fail("a lane was taken after a core reset while CTRL.enable was 0");
+    write_register(CTRL, 1);
+    wait_answered(500);
+
+    start_traffic(40);
+    nack_pct = '{20, 20, 20, 20, 20, 20, 20, 20};
+    idle(300);
+    drain();
+    idle(QUIET_CYCLES + 10);
+    read_counters(0);
+    read_counters(6);
+  endtask
+
+  // AXI reset alone, in mid-traffic
+  task automatic run_axil_reset();
+    int returned_before[NUM_PORTS];
+
+    power_up_reset();
+
+    // slices 6 and 7 hold known counts and stay quiet
+    for (int lane = 0; lane < 3; lane++)
+      push_lane(lane % NUM_PORTS, fresh_addr(6), 0);
+    for (int lane = 0; lane < 5; lane++)
+      push_lane(lane % NUM_PORTS, fresh_addr(7), 0);
+    wait_answered(500);
+    for (int port = 0; port < NUM_PORTS; port++)
+      slice_mask[port] = 8'h3f;
+    nack_pct = '{10, 10, 10, 10, 10, 10, 0, 0};
+    start_traffic(50);
+    idle(QUIET_CYCLES + 20);
+
+    for (int round = 0; round < 6; round++) begin
+      write_register(BACKOFF, 20 + round);
+      write_register(AGE_LIMIT, 40);
+      returned_before = port_returns;
+      fork
+        if (round % 2)
+          read(counter_addr(7, 0));
+        else
+          write_register(round % 4 ? AGE_LIMIT : CTRL, 32'h5a);
+        begin
+          u_axil.idle_edges(round);
+          axil_reset(AXIL_RESET_EDGES);
+          read(counter_addr(6, 0));
+        end
+      join
+      for (int port = 0; port < NUM_PORTS; port++)
+        if (port_returns[port] - returned_before[port] < 5)
+          fail($sformatf("port %0d returned %0d lanes across an AXI reset", port, port_returns[port] - returned_before[port]));
+      read_settings();
+      read(counter_addr(7, 0));
+      u_axil.idle_edges($urandom_range(0, 5));
+    end
+    drain();
+    read_counters(6);
+    read_counters(7);
+  endtask
+
+  // both resets at their minimum length, from a random state
+  task automatic run_both_reset();
+    power_up_reset(CORE_RESET_EDGES, AXIL_RESET_EDGES);
+    read_settings();
+
+    for (int round = 0; round < 5; round++) begin
+      int core_delay;
+      int axil_delay;
+      for (int bank = 0; bank < NUM_SLICES; bank++)
+        nack_pct[bank] = $urandom_range(0, 30);
+      for (int port = 0; port < NUM_PORTS; port++)
+        rsp_ready_pct[port] = $urandom_range(40, 100);
+      latency_min = $urandom_range(1, 10);
+      credit_delay_max = $urandom_range(0, 1) * 30;
+      hot_addrs = {fresh_addr($urandom_range(0, 7)), fresh_addr($urandom_range(0, 7))};
+      hot_pct = $urandom_range(0, 40);
+      write_register(BACKOFF, $urandom_range(1, 30));
+      write_register(CTRL, 1);
+      start_traffic($urandom_range(30, 90));
+      idle($urandom_range(100, 400));
+      stop_traffic();
+
+      // start together, end together, core inside, then a random overlap
+      case (round)
+        0: begin core_delay = 0; axil_delay = 0; end
+        1: begin core_delay = 2 * AXIL_RESET_EDGES - CORE_RESET_EDGES; axil_delay = 0; end
+        2: begin core_delay = 10; axil_delay = 0; end
+        default: begin core_delay = $urandom_range(0, 40); axil_delay = $urandom_range(0, 12); end
+      endcase
+      fork
+        begin
+          repeat (core_delay) @(posedge core_clk);
+          core_reset(CORE_RESET_EDGES);
+        end
+        begin
+          u_axil.idle_edges(axil_delay);
+          axil_reset(AXIL_RESET_EDGES);
+          read(counter_addr(round % NUM_SLICES, 0));
+        end
+        read(counter_addr(7, 1));
+      join
+      drain();
+      read_settings();
+      idle(QUIET_CYCLES + 10);
+      read_counters($urandom_range(0, 7));
+      latency_min = 1;
+    end
+  endtask
+
+  // a reset in each cycle of a transfer between the clocks
+  task automatic run_reset_xfer();
+    int span;
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit done;
+
+    power_up_reset();
+    read(counter_addr(0, 0));
+    span = int'(u_axil.last_r_cycle - u_axil.last_ar_cycle) + 4;
+
+    // core reset in each cycle of a counter read
+    for (int offset = 0; offset <= span; offset++) begin
+      int slice = offset % NUM_SLICES;
+      for (int lane = 0; lane <= offset % 4; lane++)
+        push_lane(lane, fresh_addr(slice), 0);
+      wait_answered(300);
+      idle(QUIET_CYCLES + 4);
+      fork
+        read(counter_addr(slice, 0));
+        begin
+          @(posedge axil_clk);
+          repeat (offset) @(posedge core_clk);
+          core_reset(CORE_RESET_EDGES);
+        end
+      join
+      wait_answered(300);
+      idle(QUIET_CYCLES + 4);
+      read(counter_addr((slice + 1) % NUM_SLICES, 0));
+    end
+
+    // AXI reset in each cycle of a counter read
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      for (int lane = 0; lane <= slice; lane++)
+        push_lane(lane % NUM_PORTS, fresh_addr(slice), 0);
+    wait_answered(500);
+    idle(QUIET_CYCLES + 4);
+    for (int offset = 0; offset <= span; offset++) begin
+      fork
+        read(counter_addr(offset % NUM_SLICES, 0));
+        begin
+          @(posedge axil_clk);
+          repeat (offset) @(posedge core_clk);
+          axil_reset(AXIL_RESET_EDGES);
+          read(counter_addr((offset + 3) % NUM_SLICES, 0));
+        end
+      join
+    end
+
+    // core reset in each cycle of a settings write
+    for (int offset = 0; offset <= 12; offset++) begin
+      bit [ADDR_W-1:0] addr = fresh_addr(offset % NUM_SLICES);
+      fork
+        write_register(BACKOFF, 10 + offset);
+        begin
+          repeat (offset) @(posedge core_clk);
+          core_reset(CORE_RESET_EDGES, 0);
+        end
+      join
+      idle(16);
+      read(BACKOFF);
+      nack_left[addr] = 1;
+      push_lane(offset % NUM_PORTS, addr, 0);
+      wait_answered(400);
+
+      fork
+        write_register(CTRL, offset % 2);
+        begin
+          repeat (offset) @(posedge core_clk);
+          core_reset(CORE_RESET_EDGES, 0);
+        end
+      join
+      idle(40);
+      read(CTRL);
+      write_register(CTRL, 1);
+    end
+    drain();
+  endtask
+
+  // mixed random traffic
+  task automatic run_random();
+    power_up_reset();
+    for (int epoch = 0; epoch < 12; epoch++) begin
+      for (int bank = 0; bank < NUM_SLICES; bank++)
+        nack_pct[bank] = $urandom_range(0, 3) == 0 ? $urandom_range(0, 60) : $urandom_range(0, 10);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        rsp_ready_pct[port] = $urandom_range(0, 2) == 0 ? $urandom_range(20, 100) : 100;
+        slice_mask[port] = $urandom_range(0, 3) == 0 ? 8'($urandom_range(1, 255)) : 8'hff;
+        offer_pct[port] = $urandom_range(0, 100);
+      end
+      latency_min = $urandom_range(1, BANK_ROUND_TRIP);
+      latency_max = $urandom_range(latency_min, BANK_ROUND_TRIP);
+      credit_delay_max = $urandom_range(0, 2) == 0 ? $urandom_range(1, 40) : 0;
+      hot_addrs.delete();
+      repeat ($urandom_range(0, 4))
+        hot_addrs.push_back(fresh_addr($urandom_range(0, 7)));
+      hot_pct = $urandom_range(0, 60);
+      match_pct = $urandom_range(0, 100);
+      if ($urandom_range(0, 3) == 0) begin
+        storm_line = hot_addrs.size() ? hot_addrs[0][ADDR_W-1:6] : '0;
+        storm_until = cycle + $urandom_range(50, 300);
+      end
+      if ($urandom_range(0, 1))
+        write_register(BACKOFF, $urandom_range(0, 40));
+      if ($urandom_range(0, 2) == 0)
+        write_register(AGE_LIMIT, $urandom_range(0, 255));
+
+      for (int step = 0; step < 8; step++) begin
+        case ($urandom_range(0, 9))
+          0: read(counter_addr($urandom_range(0, 7), $urandom_range(0, 7)));
+          1: read(STATUS);
+          2: write_register(CTRL, 0);
+          3: write_register(CTRL, 1);
+          4: if ($urandom_range(0, 3) == 0)
+               core_reset($urandom_range(CORE_RESET_EDGES, 20));
+          5: if ($urandom_range(0, 3) == 0)
+               axil_reset($urandom_range(AXIL_RESET_EDGES, 24));
+          default: idle($urandom_range(10, 80));
+        endcase
+      end
+      write_register(CTRL, 1);
+      idle($urandom_range(100, 300));
+    end
+    drain();
+    read_settings();
+    idle(QUIET_CYCLES + 10);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      read_counters(slice);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    axil_phase = 1'($urandom);
+    fork
+      forever #(period_ns / 2.0) core_clk = ~core_clk;
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "same_address": run_same_address();
+      "hot_nack": run_hot_nack();
+      "full": run_full();
+      "no_credit": run_no_credit();
+      "rsp_stall": run_rsp_stall();
+      "axil": run_axil();
+      "core_reset": run_core_reset();
+      "axil_reset": run_axil_reset();
+      "both_reset": run_both_reset();
+      "reset_xfer": run_reset_xfer();
+      "random": run_random();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    drain();
+    finish_bench();
+  end
+
+endmodule
