@@ -15,3 +15,84 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/cas_sequencer.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/cas_sequencer.shift.sdc"]
+
+[[macro]]
+name = "cas_slice"
+lef = "build/cas_slice/views/cas_slice.lef"
+gds = "build/cas_slice/final.gds"
+lib = { slow = "build/cas_slice/views/cas_slice.ss.lib", typical = "build/cas_slice/views/cas_slice.tt.lib", fast = "build/cas_slice/views/cas_slice.ff.lib" }
+
+# scan ports in the functional mode, and the functional ports in the shift mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "axil_phase"
+modes = ["shift"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cl*"
+modes = ["shift"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "bank*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "every writable register field lies in the low byte"
