@@ -44,10 +44,10 @@ set column_y [expr {[$core yMin] + (($rows_in_core - $column_height / $row_heigh
 set column_x [expr {[$core xMax] - int(ceil(double($macro_width) / $site_width)) * $site_width}]
 set y [expr {$column_y + $column_height - $slot_height}]
 foreach inst $macros {
-    $inst setOrient R0
-    $inst setLocation $column_x $y
+    # place_macro puts the pins on the M4 tracks, which the router needs to reach them
+    place_macro -macro_name [$inst getName] -location [list [ord::dbu_to_microns $column_x] [ord::dbu_to_microns $y]] -orientation R0
     $inst setPlacementStatus FIRM
-    puts "macro [$inst getName] at [ord::dbu_to_microns $column_x] [ord::dbu_to_microns $y]"
+    puts "macro [$inst getName] at [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]]"
     set y [expr {$y - $slot_height}]
 }
 
@@ -72,7 +72,7 @@ foreach {edge from to groups} $::env(PIN_GROUPS) {
     }
     set_io_pin_constraint -pin_names [lsort -dictionary $names] -region $edge:$from-$to
 }
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance $::env(PIN_MIN_DISTANCE)
 
 report_design_area
 save_stage 1_floorplan

@@ -12,7 +12,9 @@ lassign $::env(PDN_M6_STRAPS) m6_width m6_spacing m6_pitch m6_offset
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset -extend_to_boundary
+# The M5 straps stop at the core edge: ending at the die edge beside the M5 signal pins, they left the pins
+# no legal way in.
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,0 +1,53 @@
+.PHONY: level-cts level-global-route level-route level-finish level-gds level-final-picture \
+        level-check-clock-layers level-check-clock-layers-fault level-equivalence-final
+
+export FF_LIB_FILES
+FLOW_VARS += FF_LIB_FILES $(BACKEND_VARS)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(eval $(call layout_stage_rule,7_cts,6_detail_place,flow/cts.tcl,6_detail_place.odb))
+$(eval $(call layout_stage_rule,8_global_route,7_cts,flow/global_route.tcl,7_cts.odb))
+$(eval $(call layout_stage_rule,9_route,8_global_route,flow/route.tcl,8_global_route.odb))
+$(eval $(call layout_stage_rule,10_finish,9_route,flow/finish.tcl,9_route.odb))
+
+# final DEF and netlist come with the last checkpoint
+$(B)/final.def $(B)/final.v: $(B)/10_finish.odb
+	@test -f $@
+
+# stream of the routed DEF with the cells' layouts
+$(B)/final.gds: $(B)/final.def flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd design=$(B)/final.def -rd out=$(B)/final.tmp.gds -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(GDS_FILES)" -rd empty="$(GDS_ALLOW_EMPTY)" \
+	    > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
+	mv -f $(B)/final.tmp.gds $@
+
+$(B)/final.png: $(B)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(B)/final.def IMAGE_FILE=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(B)/logs/final_picture.log 2>&1 || { tail -20 $(B)/logs/final_picture.log; exit 1; }
+
+level-cts: $(B)/7_cts.odb
+level-global-route: $(B)/8_global_route.odb
+level-route: $(B)/9_route.odb
+level-finish: $(B)/final.gds $(B)/final.png
+level-gds: $(B)/final.gds
+level-final-picture: $(B)/final.png
+
+# clock trunks stay on their layers
+clock_layers = DEF_FILE=$(1) CLOCK_TRUNK_LAYERS=$(CLOCK_TRUNK_LAYERS) openroad -no_init -no_splash -exit checks/clock_layers.tcl
+
+level-check-clock-layers: $(B)/final.def
+	$(call clock_layers,$<) > $(B)/reports/clock_layers.txt; status=$$?; cat $(B)/reports/clock_layers.txt; exit $$status
+
+# the plain M5 runs of one long trunk moved to M3 must fail; runs that end in a via stay, or the DEF is unreadable
+level-check-clock-layers-fault: $(B)/final.def
+	net=$$(awk '$$1 == "trunk" {for (i = 3; i < NF; i += 2) if ($$i == "M5" && $$(i + 1) + 0 > 5) {sub(/:$$/, "", $$2); print $$2; exit}}' $(B)/reports/clock_layers.txt); \
+	test -n "$$net" || { echo "no long trunk listed: run level-check-clock-layers first"; exit 1; }; \
+	awk -v net="$$net" '$$1 == "-" {inside = ($$2 == net)} inside && /(NEW|ROUTED) M5 \( [^)]* \) \( [^)]* \) *;?$$/ {sub(/ M5 /, " M3 ")} {print}' $< > $(B)/fault_trunk_layer.def; \
+	if $(call clock_layers,$(B)/fault_trunk_layer.def) > $(B)/reports/fault_trunk_layer.txt; then \
+	    echo "clock layer check passed $$net on M3"; exit 1; fi; \
+	grep -q "^FAIL $$net " $(B)/reports/fault_trunk_layer.txt
+	@echo "clock layer check fails on a trunk routed on M3"
+
+# equivalence of the routed netlist with the rtl
+$(B)/equivalence_final.log: $(B)/final.v $(B)/synth.v
+	$(call equivalence,$(B)/final.v,$(realpath $(B))/equivalence_final.log)
+level-equivalence-final: $(B)/equivalence_final.log
