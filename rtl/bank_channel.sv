@@ -100,7 +100,8 @@ module bank_channel
 
   // credits
   // the counter is taken at the issue decision, one cycle before the request register, so a
-  // credit is never spent twice. a credit pulse is registered before it is counted.
+  // credit is never spent twice. a registered credit pulse can be spent in the cycle before it is
+  // counted, which keeps the credit loop at 23 cycles for the 24 credits.
   clock_gate u_credit_gate (
     .clk         (clk),
     .enable      (~rst_n | bank_credit | credit_in | issue_now),
@@ -118,6 +119,6 @@ module bank_channel
     end
   end
 
-  assign credit_ok = credits != '0;
+  assign credit_ok = (credits != '0) | credit_in;
 
 endmodule

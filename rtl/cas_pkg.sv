@@ -23,7 +23,8 @@ package cas_pkg;
 
   // slice queues, ages and retries
   localparam int INGRESS_DEPTH = 4;
-  localparam int EGRESS_QUOTA = 8;
+  localparam int EGRESS_SLOTS = 32;
+  localparam int EGRESS_PORT_LIMIT = 16;
   localparam int STAMP_W = 10;
   localparam int RETRY_W = 4;
   localparam int BACKOFF_SHIFT_MAX = 3;

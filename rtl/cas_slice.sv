@@ -82,15 +82,15 @@ module cas_slice
   logic [1:0]        accept_count;
 
   // table cycle
-  logic              lane_valid;
   logic [ADDR_W-1:0] lane_addr;
   logic [DATA_W-1:0] lane_compare;
   logic [DATA_W-1:0] lane_swap;
   logic [TAG_W-1:0]  lane_tag;
   logic [PORT_W-1:0] lane_port;
-  logic              lane_hit;
+  logic              lane_taken;
+  logic              lane_stall;
+  logic              room_sure;
   logic [QIDX_W-1:0] lane_index;
-  logic              entry_freed;
   logic              table_full;
   logic              queue_full;
 
@@ -155,9 +155,7 @@ module cas_slice
   // chains are stitched in layout
   assign scan_out = '0;
 
-  slice_ingress #(
-    .TABLE_DEPTH (TABLE_DEPTH)
-  ) u_ingress (
+  slice_ingress u_ingress (
     .clk          (core_clk),
     .rst_n        (unit_rst_n[INGRESS]),
     .test_enable  (scan_en),
@@ -181,8 +179,8 @@ module cas_slice
     .head_swap    (head_swap),
     .head_tag     (head_tag),
     .head_port    (head_port),
-    .lane_hit     (lane_hit),
-    .entry_freed  (entry_freed),
+    .lane_stall   (lane_stall),
+    .room_sure    (room_sure),
     .index_freed  (retire_valid),
     .accept_count (accept_count)
   );
@@ -201,13 +199,14 @@ module cas_slice
     .in_swap          (head_swap),
     .in_tag           (head_tag),
     .in_port          (head_port),
-    .lane_valid       (lane_valid),
     .lane_addr        (lane_addr),
     .lane_compare     (lane_compare),
     .lane_swap        (lane_swap),
     .lane_tag         (lane_tag),
     .lane_port        (lane_port),
-    .lane_hit         (lane_hit),
+    .lane_taken       (lane_taken),
+    .lane_stall       (lane_stall),
+    .room_sure        (room_sure),
     .lane_index       (lane_index),
     .fresh_valid      (fresh_valid),
     .fresh_entry      (fresh_entry),
@@ -224,7 +223,6 @@ module cas_slice
     .retire_index     (retire_index),
     .response_port    (response_port),
     .response_tag     (response_tag),
-    .entry_freed      (entry_freed),
     .fresh_hold       (fresh_hold),
     .issue_entry      (issue_entry),
     .slot_ok          (slot_ok),
@@ -241,7 +239,7 @@ module cas_slice
     .clk              (core_clk),
     .rst_n            (unit_rst_n[QUEUE]),
     .test_enable      (scan_en),
-    .lane_valid       (lane_valid),
+    .lane_valid       (lane_taken),
     .lane_addr        (lane_addr),
     .lane_compare     (lane_compare),
     .lane_swap        (lane_swap),

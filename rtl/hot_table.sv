@@ -16,13 +16,14 @@ module hot_table
   input  logic [TAG_W-1:0]         in_tag,
   input  logic [PORT_W-1:0]        in_port,
 
-  output logic                     lane_valid,
   output logic [ADDR_W-1:0]        lane_addr,
   output logic [DATA_W-1:0]        lane_compare,
   output logic [DATA_W-1:0]        lane_swap,
   output logic [TAG_W-1:0]         lane_tag,
   output logic [PORT_W-1:0]        lane_port,
-  output logic                     lane_hit,
+  output logic                     lane_taken,
+  output logic                     lane_stall,
+  output logic                     room_sure,
   input  logic [QIDX_W-1:0]        lane_index,
 
   output logic                     fresh_valid,
@@ -42,7 +43,6 @@ module hot_table
   output logic [QIDX_W-1:0]        retire_index,
   output logic [PORT_W-1:0]        response_port,
   output logic [TAG_W-1:0]         response_tag,
-  output logic                     entry_freed,
 
   input  logic [TABLE_DEPTH-1:0]   fresh_hold,
   input  logic [TABLE_DEPTH-1:0]   issue_entry,
@@ -106,6 +106,7 @@ module hot_table
   logic [STAMP_W-1:0]     now;
 
   // lane register
+  logic                   lane_valid;
   logic [TABLE_DEPTH-1:0] lane_match;
   logic                   lane_same;
 
@@ -113,7 +114,9 @@ module hot_table
   logic [TABLE_DEPTH-1:0] in_match;
   logic                   in_same;
   logic [TABLE_DEPTH-1:0] hit_vector;
+  logic                   lane_hit;
   logic                   lane_alloc;
+  logic                   spare_found;
   logic [TABLE_DEPTH-1:0] alloc_vector;
   logic [TABLE_DEPTH-1:0] lane_entry;
   logic [TABLE_DEPTH-1:0] rsp_vector;
@@ -196,7 +199,7 @@ module hot_table
     if (!rst_n) begin
       lane_valid <= 1'b0;
     end else begin
-      lane_valid <= in_valid;
+      lane_valid <= in_valid | lane_stall;
     end
   end
 
@@ -206,13 +209,22 @@ module hot_table
   assign hit_vector = {TABLE_DEPTH{lane_valid}}
                     & ((lane_match & entry_valid) | ({TABLE_DEPTH{lane_same}} & last_entry));
   assign lane_hit = |hit_vector;
-  assign lane_alloc = lane_valid & ~lane_hit;
+  assign spare_found = |spare_entry;
+  assign lane_alloc = lane_valid & ~lane_hit & spare_found;
   assign alloc_vector = {TABLE_DEPTH{lane_alloc}} & spare_entry;
   assign lane_entry = lane_hit ? hit_vector : spare_entry;
 
+  // a lane that needs an entry while none is free waits here, and the ingress queue behind it holds.
+  // no entry can be allocated meanwhile, so the lane cannot gain a hit while it waits.
+  assign lane_stall = lane_valid & ~lane_hit & ~spare_found;
+  assign lane_taken = lane_valid & ~lane_stall;
+
+  // the lane after the next edge finds a spare entry: one is held now and another is free for the reload
+  assign room_sure = spare_found & |(~entry_valid & ~spare_entry);
+
   clock_gate u_last_gate (
     .clk         (clk),
-    .enable      (lane_valid),
+    .enable      (lane_taken),
     .test_enable (test_enable),
     .gated_clk   (last_clk)
   );
@@ -483,7 +495,6 @@ module hot_table
     assign retries[entry] = retries_q;
   end
 
-  assign entry_freed = |free;
   assign table_full = &entry_valid;
   assign fresh_valid = |head_from_lane;
   assign fresh_entry = head_from_lane;

@@ -21,17 +21,26 @@ module return_xbar
 );
 
   localparam int SLICE_W = $clog2(NUM_SLICES);
+  localparam int ORDER_W = 2 * NUM_SLICES;
+  localparam int LEVELS = $clog2(ORDER_W);
   localparam int RSP_W = DATA_W + TAG_W;
   localparam int DEPTH = 4;
   localparam int INDEX_W = $clog2(DEPTH);
 
   logic [NUM_SLICES-1:0]         request;
-  logic [SLICE_W-1:0]            priority_slice;
-  logic [SLICE_W-1:0]            candidate;
-  logic [SLICE_W-1:0]            first;
-  logic [SLICE_W-1:0]            second;
+  logic [NUM_SLICES-1:0]         upper;
+  logic [ORDER_W-1:0]            ordered;
+  logic [ORDER_W-1:0]            seen_one [LEVELS+1];
+  logic [ORDER_W-1:0]            seen_two [LEVELS+1];
+  logic [ORDER_W-1:0]            first_order;
+  logic [ORDER_W-1:0]            second_order;
+  logic [NUM_SLICES-1:0]         first;
+  logic [NUM_SLICES-1:0]         second;
+  logic [SLICE_W-1:0]            first_slice;
+  logic [SLICE_W-1:0]            second_slice;
   logic                          first_found;
   logic                          second_found;
+  logic [NUM_SLICES-1:0]         last_taken;
   logic                          room_one;
   logic                          room_two;
   logic                          take_first;
@@ -65,47 +74,63 @@ module return_xbar
     end
   end
 
-  always_comb begin
-    first_found = 1'b0;
-    second_found = 1'b0;
-    first = '0;
-    second = '0;
-    for (int offset = 0; offset < NUM_SLICES; offset++) begin
-      candidate = priority_slice + SLICE_W'(offset);
-      if (request[candidate] && !first_found) begin
-        first_found = 1'b1;
-        first = candidate;
-      end else if (request[candidate] && !second_found) begin
-        second_found = 1'b1;
-        second = candidate;
+  // the slices from the priority pointer up come first, then the ones below it, each slice once
+  assign ordered = {request & ~upper, request & upper};
+
+  // requests strictly below each position: at least one, at least two (parallel prefix)
+  assign seen_one[0] = {ordered[ORDER_W-2:0], 1'b0};
+  assign seen_two[0] = '0;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int SPAN = 1 << level;
+
+    for (genvar position = 0; position < ORDER_W; position++) begin : g_position
+      if (position < SPAN) begin : g_keep
+        assign seen_one[level+1][position] = seen_one[level][position];
+        assign seen_two[level+1][position] = seen_two[level][position];
+      end else begin : g_merge
+        assign seen_one[level+1][position] = seen_one[level][position] | seen_one[level][position-SPAN];
+        assign seen_two[level+1][position] = seen_two[level][position] | seen_two[level][position-SPAN]
+                                           | (seen_one[level][position] & seen_one[level][position-SPAN]);
       end
     end
   end
 
+  assign first_order = ordered & ~seen_one[LEVELS];
+  assign second_order = ordered & seen_one[LEVELS] & ~seen_two[LEVELS];
+  assign first = first_order[NUM_SLICES-1:0] | first_order[ORDER_W-1:NUM_SLICES];
+  assign second = second_order[NUM_SLICES-1:0] | second_order[ORDER_W-1:NUM_SLICES];
+  assign first_found = |request;
+  assign second_found = |second_order;
+
   // Room is registered so that the port's ready input never reaches the slices in the same cycle.
   assign take_first = first_found & room_one;
   assign take_second = second_found & room_two & take_first;
+  assign grant = ({NUM_SLICES{take_first}} & first) | ({NUM_SLICES{take_second}} & second);
 
+  // responses selected by slice number, off the grant path
   always_comb begin
-    grant = '0;
-    if (take_first) begin
-      grant[first] = 1'b1;
-    end
-    if (take_second) begin
-      grant[second] = 1'b1;
+    first_slice = '0;
+    second_slice = '0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      first_slice = first_slice | ({SLICE_W{first[slice]}} & SLICE_W'(slice));
+      second_slice = second_slice | ({SLICE_W{second[slice]}} & SLICE_W'(slice));
     end
   end
 
-  assign first_rsp = {slice_tag[first], slice_data[first]};
-  assign second_rsp = {slice_tag[second], slice_data[second]};
+  assign first_rsp = {slice_tag[first_slice], slice_data[first_slice]};
+  assign second_rsp = {slice_tag[second_slice], slice_data[second_slice]};
+
+  // the pointer moves to the slice after the last one taken, kept as a mask of the slices at or above it
+  assign last_taken = take_second ? second : first;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      priority_slice <= '0;
-    end else if (take_second) begin
-      priority_slice <= second + 1'b1;
+      upper <= '1;
     end else if (take_first) begin
-      priority_slice <= first + 1'b1;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        upper[slice] <= |(last_taken & ((NUM_SLICES'(1) << slice) - NUM_SLICES'(1)));
+      end
     end
   end
 

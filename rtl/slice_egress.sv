@@ -23,157 +23,221 @@ module slice_egress
   output logic                 rsp_done
 );
 
-  localparam int SLOT_W = $clog2(EGRESS_QUOTA);
-  localparam int COUNT_W = $clog2(EGRESS_QUOTA + 1);
+  localparam int SLOT_W = $clog2(EGRESS_SLOTS);
+  localparam int TOTAL_W = $clog2(EGRESS_SLOTS + 1);
+  localparam int LIMIT_W = $clog2(EGRESS_PORT_LIMIT + 1);
 
-  logic [DATA_W-1:0]  slot_data [NUM_PORTS][EGRESS_QUOTA];
-  logic [TAG_W-1:0]   slot_tag [NUM_PORTS][EGRESS_QUOTA];
-  logic [SLOT_W-1:0]  write_slot [NUM_PORTS];
-  logic [SLOT_W-1:0]  read_slot [NUM_PORTS];
-  logic [COUNT_W-1:0] stored [NUM_PORTS];
-  logic [COUNT_W-1:0] reserved [NUM_PORTS];
+  // stored responses
+  logic [EGRESS_SLOTS-1:0] slot_valid;
+  logic [PORT_W-1:0]       slot_port [EGRESS_SLOTS];
+  logic [DATA_W-1:0]       slot_data [EGRESS_SLOTS];
+  logic [TAG_W-1:0]        slot_tag [EGRESS_SLOTS];
+  logic [EGRESS_SLOTS-1:0] write_slot;
 
-  logic                 handshake;
-  logic [NUM_PORTS-1:0] pop;
-  logic [NUM_PORTS-1:0] offered;
-  logic [NUM_PORTS-1:0] write;
-  logic [NUM_PORTS-1:0] release_slot;
+  // reservations
+  logic [LIMIT_W-1:0]   reserved [NUM_PORTS];
+  logic [TOTAL_W-1:0]   reserved_total;
   logic [NUM_PORTS-1:0] take;
-  logic [NUM_PORTS-1:0] has_stay;
-  logic [NUM_PORTS-1:0] has_pop;
-  logic                 stay_found;
-  logic [PORT_W-1:0]    stay_port;
-  logic                 pop_found;
-  logic [PORT_W-1:0]    pop_port;
-  logic [EGRESS_QUOTA-1:0] select_stay [NUM_PORTS];
-  logic [EGRESS_QUOTA-1:0] select_pop [NUM_PORTS];
-  logic [DATA_W-1:0]    offer_data;
-  logic [TAG_W-1:0]     offer_tag;
-  logic                 any_stored;
-  logic                 count_clk;
-  logic                 offer_data_clk;
-  logic                 offer_control_clk;
+  logic [NUM_PORTS-1:0] handed;
+  logic [NUM_PORTS-1:0] nacked;
+
+  // offer and registered handshake
+  logic [EGRESS_SLOTS-1:0] offer_slot;
+  logic [NUM_PORTS-1:0]    offer_port;
+  logic                    taken;
+  logic [EGRESS_SLOTS-1:0] taken_slot;
+  logic [PORT_W-1:0]       taken_port;
+  logic [SLOT_W-1:0]       last_slot [NUM_PORTS];
+
+  // next offer
+  logic [EGRESS_SLOTS-1:0] gone;
+  logic [EGRESS_SLOTS-1:0] candidate;
+  logic [EGRESS_SLOTS-1:0] port_candidate [NUM_PORTS];
+  logic [NUM_PORTS-1:0]    has;
+  logic                    next_found;
+  logic [PORT_W-1:0]       next_port;
+  logic [EGRESS_SLOTS-1:0] chosen;
+  logic [EGRESS_SLOTS-1:0] upper;
+  logic [EGRESS_SLOTS-1:0] later;
+  logic [EGRESS_SLOTS-1:0] next_slot;
+  logic [SLOT_W-1:0]       next_index;
+  logic [DATA_W-1:0]       next_data;
+  logic [TAG_W-1:0]        next_tag;
+
+  logic slot_state_clk;
+  logic count_clk;
+  logic handshake_clk;
+  logic offer_data_clk;
+  logic offer_control_clk;
+
+  function automatic logic [EGRESS_SLOTS-1:0] lowest_one(input logic [EGRESS_SLOTS-1:0] value);
+    logic seen;
+    seen = 1'b0;
+    for (int position = 0; position < EGRESS_SLOTS; position++) begin
+      lowest_one[position] = value[position] & ~seen;
+      seen = seen | value[position];
+    end
+  endfunction
 
   // round-robin from the port after the current offer
-  function automatic logic [PORT_W:0] next_port(input logic [NUM_PORTS-1:0] has, input logic [PORT_W-1:0] current);
-    logic [PORT_W-1:0] candidate;
-    next_port = {1'b0, current};
+  function automatic logic [PORT_W:0] rotate_port(input logic [NUM_PORTS-1:0] request, input logic [PORT_W-1:0] current);
+    logic [PORT_W-1:0] port;
+    rotate_port = {1'b0, current};
     for (int offset = NUM_PORTS; offset >= 1; offset--) begin
-      candidate = current + PORT_W'(offset);
-      if (has[candidate]) begin
-        next_port = {1'b1, candidate};
+      port = current + PORT_W'(offset);
+      if (request[port]) begin
+        rotate_port = {1'b1, port};
       end
     end
   endfunction
 
-  assign handshake = rsp_valid & rsp_ready[rsp_port];
-  assign rsp_done = handshake;
+  // storage
+  // a response takes the lowest free slot. there is always one, because the issue reserved it.
+  assign write_slot = lowest_one(~slot_valid);
 
-  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
-    assign pop[port] = handshake & (rsp_port == PORT_W'(port));
-    assign write[port] = retire_valid & (response_port == PORT_W'(port));
-    assign release_slot[port] = nack_valid & (response_port == PORT_W'(port));
-    assign take[port] = issue_now & (issue_port == PORT_W'(port));
-    assign slot_ok[port] = reserved[port] < COUNT_W'(EGRESS_QUOTA);
-    assign has_stay[port] = stored[port] != '0;
-    assign offered[port] = rsp_valid & (rsp_port == PORT_W'(port));
-    assign has_pop[port] = offered[port] ? (stored[port] > COUNT_W'(1)) : has_stay[port];
+  for (genvar slot = 0; slot < EGRESS_SLOTS; slot++) begin : g_slot
+    logic              slot_clk;
+    logic [DATA_W-1:0] data_q;
+    logic [TAG_W-1:0]  tag_q;
+    logic [PORT_W-1:0] port_q;
 
-    // storage
-    for (genvar slot = 0; slot < EGRESS_QUOTA; slot++) begin : g_slot
-      logic              slot_clk;
-      logic [DATA_W-1:0] data_q;
-      logic [TAG_W-1:0]  tag_q;
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (retire_valid & write_slot[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
 
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (write[port] & (write_slot[port] == SLOT_W'(slot))),
-        .test_enable (test_enable),
-        .gated_clk   (slot_clk)
-      );
+    always_ff @(posedge slot_clk) begin
+      data_q <= response_data;
+      tag_q <= response_tag;
+      port_q <= response_port;
+    end
 
-      always_ff @(posedge slot_clk) begin
-        data_q <= response_data;
-        tag_q <= response_tag;
-      end
+    assign slot_data[slot] = data_q;
+    assign slot_tag[slot] = tag_q;
+    assign slot_port[slot] = port_q;
+  end
 
-      assign slot_data[port][slot] = data_q;
-      assign slot_tag[port][slot] = tag_q;
+  clock_gate u_slot_state_gate (
+    .clk         (clk),
+    .enable      (~rst_n | retire_valid | taken),
+    .test_enable (test_enable),
+    .gated_clk   (slot_state_clk)
+  );
 
-      assign select_stay[port][slot] = (stay_port == PORT_W'(port)) & (read_slot[port] == SLOT_W'(slot));
-      assign select_pop[port][slot] = (pop_port == PORT_W'(port))
-                                    & (read_slot[port] + SLOT_W'(offered[port]) == SLOT_W'(slot));
+  always_ff @(posedge slot_state_clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= (slot_valid & ~gone) | ({EGRESS_SLOTS{retire_valid}} & write_slot);
     end
   end
 
-  // slot counts
-  // a slot is reserved at issue and given back when the response leaves or the bank answers with a
-  // nack, so a response from the bank always finds room.
+  // reservations
+  // a slot is reserved at issue and given back when its response has left or the bank answered with a
+  // nack. a port holds at most EGRESS_PORT_LIMIT of the pool, so a stalled port leaves the rest to the others.
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
+    assign take[port] = issue_now & (issue_port == PORT_W'(port));
+    assign handed[port] = taken & (taken_port == PORT_W'(port));
+    assign nacked[port] = nack_valid & (response_port == PORT_W'(port));
+    assign slot_ok[port] = (reserved[port] < LIMIT_W'(EGRESS_PORT_LIMIT))
+                         & (reserved_total < TOTAL_W'(EGRESS_SLOTS));
+  end
+
   clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (~rst_n | issue_now | retire_valid | nack_valid | handshake),
+    .enable      (~rst_n | issue_now | taken | nack_valid),
     .test_enable (test_enable),
     .gated_clk   (count_clk)
   );
 
   always_ff @(posedge count_clk) begin
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      if (!rst_n) begin
-        write_slot[port] <= '0;
-        read_slot[port] <= '0;
-        stored[port] <= '0;
+    if (!rst_n) begin
+      reserved_total <= '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
         reserved[port] <= '0;
-      end else begin
-        write_slot[port] <= write_slot[port] + SLOT_W'(write[port]);
-        read_slot[port] <= read_slot[port] + SLOT_W'(pop[port]);
-        stored[port] <= stored[port] + COUNT_W'(write[port]) - COUNT_W'(pop[port]);
-        reserved[port] <= reserved[port] + COUNT_W'(take[port]) - COUNT_W'(pop[port]) - COUNT_W'(release_slot[port]);
+      end
+    end else begin
+      reserved_total <= reserved_total + TOTAL_W'(issue_now) - TOTAL_W'(taken) - TOTAL_W'(nack_valid);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        reserved[port] <= reserved[port] + LIMIT_W'(take[port]) - LIMIT_W'(handed[port]) - LIMIT_W'(nacked[port]);
       end
     end
   end
+
+  // handshake
+  // rsp_ready only sets this register. the slot it took is removed one edge later, and the offer made
+  // meanwhile never repeats the slot on offer.
+  clock_gate u_handshake_gate (
+    .clk         (clk),
+    .enable      (~rst_n | rsp_valid | taken),
+    .test_enable (test_enable),
+    .gated_clk   (handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= |(rsp_ready & offer_port);
+    end
+  end
+
+  always_ff @(posedge handshake_clk) begin
+    taken_slot <= offer_slot;
+    taken_port <= rsp_port;
+  end
+
+  assign rsp_done = taken;
 
   // next offer
-  // the offer moves to another port in every cycle in which it is not taken, so a stalled cluster
-  // port never holds the responses of the others. both choices are prepared and rsp_ready selects.
-  assign {stay_found, stay_port} = next_port(has_stay, rsp_port);
-  assign {pop_found, pop_port} = next_port(has_pop, rsp_port);
+  // ports take turns from the one after the current offer, and within a port the slots take turns from
+  // the one after the port's last offer. a response that is not taken is offered again later.
+  assign gone = {EGRESS_SLOTS{taken}} & taken_slot;
+  assign candidate = slot_valid & ~gone & ~offer_slot;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_pick
+    for (genvar slot = 0; slot < EGRESS_SLOTS; slot++) begin : g_slot
+      assign port_candidate[port][slot] = candidate[slot] & (slot_port[slot] == PORT_W'(port));
+    end
+
+    assign has[port] = |port_candidate[port];
+  end
+
+  assign {next_found, next_port} = rotate_port(has, rsp_port);
+  assign chosen = port_candidate[next_port];
+  assign upper = ({EGRESS_SLOTS{1'b1}} << last_slot[next_port]) << 1;
+  assign later = chosen & upper;
+  assign next_slot = (|later) ? lowest_one(later) : lowest_one(chosen);
 
   always_comb begin
-    offer_data = '0;
-    offer_tag = '0;
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      for (int slot = 0; slot < EGRESS_QUOTA; slot++) begin
-        if (handshake ? select_pop[port][slot] : select_stay[port][slot]) begin
-          offer_data = offer_data | slot_data[port][slot];
-          offer_tag = offer_tag | slot_tag[port][slot];
-        end
-      end
+    next_index = '0;
+    next_data = '0;
+    next_tag = '0;
+    for (int slot = 0; slot < EGRESS_SLOTS; slot++) begin
+      next_index = next_index | ({SLOT_W{next_slot[slot]}} & SLOT_W'(slot));
+      next_data = next_data | ({DATA_W{next_slot[slot]}} & slot_data[slot]);
+      next_tag = next_tag | ({TAG_W{next_slot[slot]}} & slot_tag[slot]);
     end
   end
 
-  always_comb begin
-    any_stored = 1'b0;
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      any_stored = any_stored | has_stay[port];
-    end
-  end
-
-  // response register
+  // offer register
   clock_gate u_offer_data_gate (
     .clk         (clk),
-    .enable      (any_stored),
+    .enable      (next_found),
     .test_enable (test_enable),
     .gated_clk   (offer_data_clk)
   );
 
   always_ff @(posedge offer_data_clk) begin
-    rsp_data <= offer_data;
-    rsp_tag <= offer_tag;
+    rsp_data <= next_data;
+    rsp_tag <= next_tag;
   end
 
   clock_gate u_offer_control_gate (
     .clk         (clk),
-    .enable      (~rst_n | any_stored | rsp_valid),
+    .enable      (~rst_n | next_found | rsp_valid),
     .test_enable (test_enable),
     .gated_clk   (offer_control_clk)
   );
@@ -182,12 +246,21 @@ module slice_egress
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       rsp_port <= '0;
-    end else if (handshake) begin
-      rsp_valid <= pop_found;
-      rsp_port <= pop_port;
+      offer_slot <= '0;
+      offer_port <= '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        last_slot[port] <= '0;
+      end
     end else begin
-      rsp_valid <= stay_found;
-      rsp_port <= stay_port;
+      rsp_valid <= next_found;
+      rsp_port <= next_port;
+      offer_slot <= next_slot;
+      offer_port <= NUM_PORTS'(next_found) << next_port;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (next_found && next_port == PORT_W'(port)) begin
+          last_slot[port] <= next_index;
+        end
+      end
     end
   end
 

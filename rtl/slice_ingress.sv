@@ -1,8 +1,6 @@
 module slice_ingress
   import cas_pkg::*;
-#(
-  parameter int TABLE_DEPTH = 32
-) (
+(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_enable,
@@ -30,15 +28,14 @@ module slice_ingress
   output logic [TAG_W-1:0]  head_tag,
   output logic [PORT_W-1:0] head_port,
 
-  input  logic              lane_hit,
-  input  logic              entry_freed,
+  input  logic              lane_stall,
+  input  logic              room_sure,
   input  logic              index_freed,
   output logic [1:0]        accept_count
 );
 
   localparam int SLOT_W = $clog2(INGRESS_DEPTH);
   localparam int COUNT_W = $clog2(INGRESS_DEPTH + 1);
-  localparam int ENTRY_ROOM_W = $clog2(TABLE_DEPTH + 1);
   localparam int INDEX_ROOM_W = $clog2(QUEUE_DEPTH + 1);
 
   logic [ADDR_W-1:0] slot_addr [INGRESS_DEPTH];
@@ -50,7 +47,6 @@ module slice_ingress
   logic [SLOT_W-1:0]       write_slot;
   logic [SLOT_W-1:0]       read_slot;
   logic [COUNT_W-1:0]      count;
-  logic [ENTRY_ROOM_W-1:0] entry_room;
   logic [INDEX_ROOM_W-1:0] index_room;
 
   logic                    accept0;
@@ -58,22 +54,20 @@ module slice_ingress
   logic                    pop;
   logic [SLOT_W-1:0]       second_slot;
   logic [COUNT_W-1:0]      count_next;
-  logic [ENTRY_ROOM_W-1:0] entry_room_next;
+  logic                    pop_next;
   logic [INDEX_ROOM_W-1:0] index_room_next;
   logic                    ready0_next;
   logic                    ready1_next;
   logic                    control_enable;
   logic                    control_clk;
   logic                    started;
-  logic                    hit_returned;
-  logic                    entry_returned;
   logic                    index_returned;
   logic                    return_clk;
 
   assign accept0 = req0_valid & req0_ready;
   assign accept1 = req1_valid & req1_ready;
   assign accept_count = {1'b0, accept0} + {1'b0, accept1};
-  assign pop = count != '0;
+  assign pop = (count != '0) & ~lane_stall;
   assign second_slot = write_slot + SLOT_W'(accept0);
 
   // queue slots
@@ -120,7 +114,7 @@ module slice_ingress
     assign slot_port[slot] = port_q;
   end
 
-  // the table takes the head lane in every cycle
+  // the table takes the head lane unless the lane ahead of it waits for an entry
   assign head_valid = pop;
   assign head_addr = slot_addr[read_slot];
   assign head_compare = slot_compare[read_slot];
@@ -129,43 +123,37 @@ module slice_ingress
   assign head_port = slot_port[read_slot];
 
   // room counts
-  // every accepted lane holds one table entry and one queue index from acceptance until its table cycle.
-  // a lane that links gives its entry back, so ready never promises room that a later stage has taken.
-  // returns are counted one cycle late, which keeps the response decode off the ready path.
+  // every accepted lane holds one queue index from acceptance on. table entries are not counted here,
+  // because a lane without an entry waits at the table. the queue head is counted as leaving at the next
+  // edge only when the table is sure to have an entry then. returned indexes are counted one cycle late,
+  // which keeps the response decode off the ready path.
   assign count_next = count + COUNT_W'(accept0) + COUNT_W'(accept1) - COUNT_W'(pop);
-  assign entry_room_next = entry_room - ENTRY_ROOM_W'(accept0) - ENTRY_ROOM_W'(accept1)
-                         + ENTRY_ROOM_W'(hit_returned) + ENTRY_ROOM_W'(entry_returned);
+  assign pop_next = room_sure & (count_next != '0);
   assign index_room_next = index_room - INDEX_ROOM_W'(accept0) - INDEX_ROOM_W'(accept1)
                          + INDEX_ROOM_W'(index_returned);
 
   assign ready0_next = rst_n
-                     & (count_next < COUNT_W'(INGRESS_DEPTH))
-                     & (entry_room_next >= ENTRY_ROOM_W'(1))
+                     & ((count_next < COUNT_W'(INGRESS_DEPTH)) | pop_next)
                      & (index_room_next >= INDEX_ROOM_W'(1));
   assign ready1_next = rst_n
-                     & (count_next < COUNT_W'(INGRESS_DEPTH - 1))
-                     & (entry_room_next >= ENTRY_ROOM_W'(2))
+                     & ((count_next < COUNT_W'(INGRESS_DEPTH - 1)) | (pop_next & (count_next < COUNT_W'(INGRESS_DEPTH))))
                      & (index_room_next >= INDEX_ROOM_W'(2));
 
-  assign control_enable = ~rst_n | ~started | accept0 | accept1 | pop
-                        | hit_returned | entry_returned | index_returned;
+  // the readies follow room_sure while the queue holds a lane, so the group is clocked in every such cycle
+  assign control_enable = ~rst_n | ~started | accept0 | accept1 | (count != '0) | index_returned;
 
-  // returned room
+  // returned indexes
   clock_gate u_return_gate (
     .clk         (clk),
-    .enable      (~rst_n | lane_hit | entry_freed | index_freed | hit_returned | entry_returned | index_returned),
+    .enable      (~rst_n | index_freed | index_returned),
     .test_enable (test_enable),
     .gated_clk   (return_clk)
   );
 
   always_ff @(posedge return_clk) begin
     if (!rst_n) begin
-      hit_returned <= 1'b0;
-      entry_returned <= 1'b0;
       index_returned <= 1'b0;
     end else begin
-      hit_returned <= lane_hit;
-      entry_returned <= entry_freed;
       index_returned <= index_freed;
     end
   end
@@ -182,7 +170,6 @@ module slice_ingress
       write_slot <= '0;
       read_slot <= '0;
       count <= '0;
-      entry_room <= ENTRY_ROOM_W'(TABLE_DEPTH);
       index_room <= INDEX_ROOM_W'(QUEUE_DEPTH);
       req0_ready <= 1'b0;
       req1_ready <= 1'b0;
@@ -191,7 +178,6 @@ module slice_ingress
       write_slot <= write_slot + SLOT_W'(accept0) + SLOT_W'(accept1);
       read_slot <= read_slot + SLOT_W'(pop);
       count <= count_next;
-      entry_room <= entry_room_next;
       index_room <= index_room_next;
       req0_ready <= ready0_next;
       req1_ready <= ready1_next;
