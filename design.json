@@ -74,7 +74,8 @@
   "spec": "doc/specification.rst",
   "model": "model/cas_ref_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "cas_slice"
   ],
   "platform": "asap7",
   "flow": {
