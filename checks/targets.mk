@@ -1,0 +1,162 @@
+.PHONY: checks-targets check-scan check-scan-fault check-reset-x check-reset-x-fault check-slvt check-utilization \
+        check-channels check-derates check-idle-power
+
+include tools/checks.mk
+
+CHECKS_DIR = $(BUILD)/checks
+CELL_MODEL_DIR = $(CHECKS_DIR)/cells
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(foreach vt,R L SL,$(CELL_MODEL_DIR)/cells_$(vt).v)
+CHECK_MACRO_MODELS = model/fakeregfile_128x64.sv
+RTL_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# targets of the specification that sign-off does not measure
+SLVT_LIMIT = 32
+UTILIZATION_LIMIT = 54
+CHANNEL_LIMIT = 12
+IDLE_LIMIT = 15
+DERATE_LATE = 1.092 1.05 1.144
+DERATE_EARLY = 0.95 0.95 0.90
+
+# The kit models only the regular threshold. The other two flavours are the same logic under their own names.
+$(CELL_MODEL_DIR)/cells_%.v:
+	mkdir -p $(CELL_MODEL_DIR)
+	for file in $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_MODELS)/empty.v; do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $$file || exit 1; \
+	done > $@.tmp && mv $@.tmp $@
+
+check-scan check-slvt check-derates check-idle-power: ; $(MAKE) --no-print-directory LEVEL=$(or $(LEVEL),cas_slice) level-$@
+check-scan-% check-slvt-% check-derates-% check-idle-power-%: ; $(MAKE) --no-print-directory LEVEL=$* level-$(patsubst %-$*,%,$@)
+check-scan-fault check-utilization: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-$@
+check-channels: ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-$@
+
+# every check at both levels; one that cannot run fails, and the others still run
+CHECK_TARGETS = check-scan-cas_slice check-scan-cas_sequencer check-scan-fault check-reset-x check-reset-x-fault \
+                check-slvt-cas_slice check-slvt-cas_sequencer check-utilization check-channels \
+                check-derates-cas_slice check-derates-cas_sequencer check-idle-power-cas_slice check-idle-power-cas_sequencer
+checks-targets:
+	@failed=0; passed=0; mkdir -p $(CHECKS_DIR); : > $(CHECKS_DIR)/summary.txt; \
+	for target in $(CHECK_TARGETS); do \
+	    if $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; then \
+	        verdict=PASS; passed=$$((passed + 1)); \
+	    else \
+	        verdict=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    echo "$$verdict $$target" >> $(CHECKS_DIR)/summary.txt; \
+	    grep -h '^TARGET' $(CHECKS_DIR)/$$target.log | sed 's/^/    /' >> $(CHECKS_DIR)/summary.txt; \
+	done; \
+	cat $(CHECKS_DIR)/summary.txt; \
+	echo "checks-targets: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# four-state reset of the rtl top: no control output unknown once the resets have taken hold
+RESET_DIR = $(CHECKS_DIR)/reset
+reset_simulation = $(call check_simulate,$(1) checks/reset_x_tb.sv,$(CELL_MODEL_DIR)/cells_R.v,,,reset_x_tb,$(2))
+
+check-reset-x: $(CELL_MODEL_DIR)/cells_R.v
+	@test -n "$(RTL_SOURCES)" || { echo "FAIL no rtl file list in design.json"; exit 1; }
+	mkdir -p $(RESET_DIR)
+	$(call reset_simulation,$(RTL_SOURCES) $(CHECK_MACRO_MODELS),$(RESET_DIR)/reset_x.log) || { tail -20 $(RESET_DIR)/reset_x.log; exit 1; }
+	@grep -E '^(reset|unknown):' $(RESET_DIR)/reset_x.log
+
+# a copy of the rtl with one ingress register left out of reset must fail
+RESET_FAULT = tests/faults/ingress_spare_unreset.patch
+check-reset-x-fault: $(CELL_MODEL_DIR)/cells_R.v
+	@test -n "$(RTL_SOURCES)" || { echo "FAIL no rtl file list in design.json"; exit 1; }
+	rm -rf $(RESET_DIR)/fault && mkdir -p $(RESET_DIR)/fault
+	cp --parents $(RTL_SOURCES) $(CHECK_MACRO_MODELS) $(RESET_DIR)/fault/
+	patch -s -p1 -d $(RESET_DIR)/fault < $(RESET_FAULT)
+	if $(call reset_simulation,$(addprefix $(RESET_DIR)/fault/,$(RTL_SOURCES) $(CHECK_MACRO_MODELS)),$(RESET_DIR)/fault.log); then \
+	    echo "reset check passed an unreset register"; exit 1; fi
+	grep '^unknown: cl0_req_ready' $(RESET_DIR)/fault.log
+	@echo "reset check fails on an unreset register"
+
+ifdef LEVEL
+CHECK_LEVEL_DIR = $(CHECKS_DIR)/$(LEVEL)
+LAYOUT_NETLIST = $(firstword $(wildcard $(B)/final.v) $(B)/placed.v)
+LAYOUT_DEF = $(firstword $(wildcard $(B)/final.def) $(B)/placed.def)
+LAYOUT_SPEF = $(if $(wildcard $(B)/final.def),$(B)/final.spef)
+BLOCK_NETLISTS = $(foreach block,$(BLOCKS),$(firstword $(wildcard $(BUILD)/$(block)/final.v) $(BUILD)/$(block)/placed.v))
+LEVEL_INPUTS = $(LAYOUT_NETLIST) $(BLOCK_NETLISTS)
+
+$(CHECK_LEVEL_DIR):
+	mkdir -p $@
+
+define have_inputs
+@for file in $(1); do test -f $$file || { echo "FAIL cannot run: no $$file"; exit 1; }; done
+endef
+
+check_openroad = openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1; status=$$?; \
+    grep -E '^(TARGET|channel|placed|derate_|full:|idle:)' $(2); \
+    if [ $$status -ne 0 ]; then grep -q '^TARGET' $(2) || tail -20 $(2); exit 1; fi
+
+# scan shift through every chain of the stitched netlist
+scan_trace = tclsh checks/scan_chains.tcl -top $(DESIGN_NAME) -cells "$(CELL_MODELS) $(CHECK_MACRO_MODELS)" -out $(1)
+scan_simulation = $(call check_simulate,checks/scan_shift_tb.sv $(1),$(CELL_MODELS) $(CHECK_MACRO_MODELS),$(2),\
+    SCAN_DUT=$(DESIGN_NAME),scan_shift_tb,$(2)/scan_shift.log)
+
+level-check-scan: $(CELL_MODELS) | $(CHECK_LEVEL_DIR)
+	$(call have_inputs,$(LEVEL_INPUTS))
+	$(call scan_trace,$(CHECK_LEVEL_DIR)/scan_chains.svh) $(LEVEL_INPUTS) > $(CHECK_LEVEL_DIR)/scan_chains.txt \
+	    || { grep -v '^chain' $(CHECK_LEVEL_DIR)/scan_chains.txt; exit 1; }
+	$(call scan_simulation,$(LEVEL_INPUTS),$(CHECK_LEVEL_DIR)) || { grep -v ' 0 wrong' $(CHECK_LEVEL_DIR)/scan_shift.log | tail -20; exit 1; }
+	@tail -1 $(CHECK_LEVEL_DIR)/scan_chains.txt
+	@grep '^scan shift' $(CHECK_LEVEL_DIR)/scan_shift.log
+
+# a chain cut at one flop's scan input fails the trace, and a flop that does not shift fails the simulation
+level-check-scan-fault: $(CELL_MODELS) | $(CHECK_LEVEL_DIR)
+	$(call have_inputs,$(LAYOUT_NETLIST))
+	rm -rf $(CHECK_LEVEL_DIR)/fault && mkdir -p $(CHECK_LEVEL_DIR)/fault
+	tclsh checks/scan_fault.tcl SI $(LAYOUT_NETLIST) $(CHECK_LEVEL_DIR)/fault/cut.v
+	if $(call scan_trace,$(CHECK_LEVEL_DIR)/fault/cut.svh) $(CHECK_LEVEL_DIR)/fault/cut.v > $(CHECK_LEVEL_DIR)/fault/cut.txt; then \
+	    echo "scan check passed a cut chain"; exit 1; fi
+	grep '^FAIL chain' $(CHECK_LEVEL_DIR)/fault/cut.txt
+	tclsh checks/scan_fault.tcl SE $(LAYOUT_NETLIST) $(CHECK_LEVEL_DIR)/fault/held.v
+	$(call scan_trace,$(CHECK_LEVEL_DIR)/fault/scan_chains.svh) $(CHECK_LEVEL_DIR)/fault/held.v > $(CHECK_LEVEL_DIR)/fault/held.txt
+	if $(call scan_simulation,$(CHECK_LEVEL_DIR)/fault/held.v,$(CHECK_LEVEL_DIR)/fault); then \
+	    echo "scan check passed a flop that does not shift"; exit 1; fi
+	grep -E '^chain .* [1-9][0-9]* wrong' $(CHECK_LEVEL_DIR)/fault/scan_shift.log
+	@echo "scan check fails on both faults"
+
+# share of SLVT cells, blocks counted once for each instance
+level-check-slvt: | $(CHECK_LEVEL_DIR)
+	$(call have_inputs,$(LEVEL_INPUTS))
+	tclsh checks/vt_share.tcl -top $(DESIGN_NAME) -limit $(SLVT_LIMIT) $(LEVEL_INPUTS) > $(CHECK_LEVEL_DIR)/slvt.txt; \
+	    status=$$?; cat $(CHECK_LEVEL_DIR)/slvt.txt; exit $$status
+
+# utilization of the slice at the start of placement
+level-check-utilization: | $(CHECK_LEVEL_DIR)
+	$(call have_inputs,$(LAYOUT_DEF) $(SYNTH_NETLIST))
+	DEF_FILE=$(LAYOUT_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+	    $(call check_openroad,checks/utilization.tcl,$(CHECK_LEVEL_DIR)/utilization.log)
+
+# channels between the slices at the top
+level-check-channels: | $(CHECK_LEVEL_DIR)
+	$(call have_inputs,$(LAYOUT_DEF) $(ADDITIONAL_LEFS))
+	DEF_FILE=$(LAYOUT_DEF) CHANNEL_LIMIT=$(CHANNEL_LIMIT) CHANNEL_BLOCKS=8 CHANNEL_MASTER=$(firstword $(BLOCKS)) \
+	    $(call check_openroad,checks/channels.tcl,$(CHECK_LEVEL_DIR)/channels.log)
+
+# derates in force on a cell arc, a net and the typical-only macro
+level-check-derates: | $(CHECK_LEVEL_DIR)
+	$(call have_inputs,$(LAYOUT_DEF) $(LAYOUT_SPEF))
+	DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) DERATE_MACRO=$(firstword $(TYPICAL_ONLY_MACROS)) \
+	    DERATE_LATE="$(DERATE_LATE)" DERATE_EARLY="$(DERATE_EARLY)" \
+	    $(call check_openroad,checks/derates.tcl,$(CHECK_LEVEL_DIR)/derates.log)
+
+# Idle against full-load power of the standard cells, from the workload run on the layout netlist. The run's
+# log gives the windows in ns, and each window is cut from the run's VCD.
+POWER_VCD ?= $(B)/workload.vcd
+POWER_LOG ?= $(B)/workload.log
+POWER_SCOPE ?= $(if $(BLOCKS),cas_tb/dut,cas_tb/dut/u_slice0)
+figure = $$(awk -v name=$(1) '$$1 == "FIGURE" && $$2 == name {print $$3}' $(POWER_LOG))
+level-check-idle-power: | $(CHECK_LEVEL_DIR)
+	$(call have_inputs,$(POWER_VCD) $(POWER_LOG) $(LAYOUT_DEF) $(LAYOUT_SPEF))
+	mkdir -p $(CHECK_LEVEL_DIR)/power
+	for window in full idle; do \
+	    start=$(call figure,$${window}_start_ns); end=$(call figure,$${window}_end_ns); \
+	    test -n "$$start" -a -n "$$end" || { echo "FAIL no $$window window in $(POWER_LOG)"; exit 1; }; \
+	    awk -v start_ns=$$start -v end_ns=$$end -f checks/vcd_window.awk $(POWER_VCD) > $(CHECK_LEVEL_DIR)/power/$$window.vcd || exit 1; \
+	done
+	DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) WINDOW_DIR=$(CHECK_LEVEL_DIR)/power VCD_SCOPE=$(POWER_SCOPE) IDLE_LIMIT=$(IDLE_LIMIT) \
+	    $(call check_openroad,checks/idle_power.tcl,$(CHECK_LEVEL_DIR)/idle_power.log)
+endif
