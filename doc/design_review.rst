@@ -6,8 +6,9 @@ requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show. Rows 1 to 17 are from the review
 of the plan. Rows 18 to 21 are from a second review, after the architecture
 was changed. Every fix is part of the Specification. The last column gives
-the state of the test or run that covers the row, from the last runs of the
-testbench, the protocol models and the flow.
+the state of the test or run that covers the row. "Runs" are the testbench
+runs at commit decfae0, and "workload run" is the workload run of the
+testbench at commit decfae0 with seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,8 @@ testbench, the protocol models and the flow.
      - The table entry holds the head's tag and port, and a response reads
        no macro.
      - ``+test=same_address``, ``slice_issue_pct`` in ``+test=workload``
-     - ``same_address`` passes. ``slice_issue_pct`` is 92.8%, a miss
-       against 99%.
+     - ``same_address`` passes. ``slice_issue_pct`` is 100.00% in the
+       workload run, met.
    * - 2
      - A lane linked behind a lone head in the cycle in which that head
        retired. The retire read D before the link was written, the stale
@@ -50,7 +51,8 @@ testbench, the protocol models and the flow.
      - The arbiter chooses the retry head a cycle ahead.
      - ``slice_issue_mixed_pct`` in ``+test=workload``, and
        ``+test=hot_nack``
-     - ``hot_nack`` passes. The mixed figure, which has no goal, is 88.7%.
+     - ``hot_nack`` passes. The mixed figure, which has no goal, is 94.17%
+       to 95.50% over seeds 1 to 8.
    * - 4
      - With one lane a cycle into each slice, four ports at full load to
        uniformly random banks were accepted about 82% of the time, and the
@@ -59,7 +61,8 @@ testbench, the protocol models and the flow.
      - Each slice takes two lanes a cycle, which a model put at 98.5%.
        ``port_accept_pct`` is measured with uniformly random banks.
      - ``port_accept_pct`` in ``+test=workload``
-     - ``port_accept_pct`` is 98.1%, met
+     - ``port_accept_pct`` is 98.36% in the workload run (98.20% to 98.51%
+       over seeds 1 to 8), met
    * - 5
      - The rule that a NACKed lane links behind its address's tail breaks
        the rule that no lane passes an older one whenever a younger lane
@@ -78,11 +81,15 @@ testbench, the protocol models and the flow.
        With 16 entries and a 30-cycle bank the slice issued 91% of cycles,
        and neither the round trip nor the credits were stated.
      - medium
-     - The bank round trip is at most 20 cycles with 24 credits, and the
-       table depth of 32 covers the round trip.
+     - The bank round trip is at most 20 cycles with 24 credits. An entry
+       is reused after the round trip and six cycles, so the table has 26
+       entries. The ingress reserves no entry, because holding the entry
+       from acceptance kept it 28 cycles and capped issue at 26 of 28
+       cycles. A lane to a new address that finds no free entry waits at
+       the table stage.
      - ``slice_issue_pct`` at the longest round trip in ``+test=workload``
-     - ``slice_issue_pct`` is 92.8%, a miss against 99%, and its cause is
-       not yet settled.
+     - ``slice_issue_pct`` is 100.00% in the workload run, met (92.8%
+       before the entry reservation was removed)
    * - 7
      - Round-robin at a slice could put a later lane of one port ahead of
        an earlier lane of another port to the same address, so age was not
@@ -100,14 +107,18 @@ testbench, the protocol models and the flow.
      - The pipelined reset is ORed into every clock-gate enable.
      - ``+test=core_reset``, ``+test=both_reset`` and the four-state
        reset simulation
-     - runs pass. The four-state reset simulation is not written yet.
+     - runs pass. The four-state simulation finds none of 113 control
+       outputs unknown after reset, and fails on a flop left out of the
+       reset as it must.
    * - 9
      - The ingress tested for room before lanes already in later stages had
        taken their index or entry. With 126 of 128 indexes in use, three
        more lanes were accepted and a live lane was overwritten.
      - high
-     - The ingress readies count every lane reserved in later stages.
-     - ``+test=full`` with its assertions
+     - The ingress readies count the retry-queue index of every lane in
+       later stages.
+     - ``+test=full`` with its assertions, and 128 lanes a slice after a
+       core reset
      - passes
    * - 10
      - A core reset alone left responses and credits at the bank. The
@@ -123,10 +134,11 @@ testbench, the protocol models and the flow.
      - A cluster port that stopped taking responses filled the shared
        egress queue and stopped issue for all four ports.
      - medium
-     - The egress has eight slots a port, and the arbiter issues a lane only
-       with a slot for its port. A fresh lane of a stalled port still takes
-       its slice's resources, which the Integration notes, section Response
-       drain, state.
+     - The egress is a pool of 32 slots, of which one port holds at most 16,
+       and the arbiter issues a lane only when a slot can be reserved for
+       its port. A fresh lane of a stalled port still takes its slice's
+       resources, which the Integration notes, section Response drain,
+       state.
      - ``+test=rsp_stall``
      - passes
    * - 12
@@ -144,10 +156,11 @@ testbench, the protocol models and the flow.
      - The sizes were derived again at 0.10 um\ :sup:`2` for logic and with
        the macros' hold buffers, giving a slice core of 9,500 um\ :sup:`2`
        and a die of about 480 x 240 um. The trial synthesis later moved them
-       to a slice of 60.0 x 206.3 um and a die of 528 x 264 um.
-     - trial synthesis and placement, and the floorplan check in CI
-     - trial synthesis and placement done, at 58.6% after placement. The
-       floorplan check has not yet run with 14 chains.
+       to a slice of 60.048 x 206.280 um and a die of 528.768 x 264.330 um.
+     - synthesis and layout of the slice, the floorplan check in CI and the
+       own utilization check
+     - the floorplan check passes with 14 chains. The latest synthesis
+       starts at 53.7%, and the routed slice uses 64.8% of its core.
    * - 14
      - The H-tree balanced the slice clock pins, so slice registers lagged
        band registers by about 150 ps, and about 2,100 crossbar and bank
@@ -156,7 +169,7 @@ testbench, the protocol models and the flow.
      - Each slice pin is reached earlier by the slice's insertion delay less
        the band's, against a stated target.
      - flat timing across the hierarchy at SS and FF
-     - not written yet
+     - not run yet, the top is not routed
    * - 15
      - The macro has only a typical Liberty view. The grade script's voltage
        and temperature check stopped on it, and its derate fell short of
@@ -174,15 +187,20 @@ testbench, the protocol models and the flow.
      - The band is 55 um high, and ``cfg_`` and ``stat_`` run as narrow
        chains.
      - global route overflow of the top
-     - not run yet, the top is not placed
+     - A trial global route of the placed top, before commit decfae0, had
+       no edge over the real capacity and 2,160 over the capacity derated
+       by 0.25, above the slices' north edges. The top is not yet routed.
    * - 17
      - 6,000 slice flops over eight chains gave 750 flops a chain, over the
        planned 700.
      - low
-     - The chain count follows the trial synthesis, which gave 8,799 to
-       9,813 slice flops as the RTL moved. 14 chains a slice are used.
-     - scan chain check in CI
-     - check written, not yet run with 14 chains
+     - The chain count follows the synthesis, which gave 8,799 to 9,813
+       slice flops as the RTL moved. 14 chains a slice are used, and six at
+       the top for its 3,378 flops.
+     - scan chain check in CI, and the own scan trace and shift simulation
+     - the slice's 14 chains of 639 and 640 flops pass. The top's six
+       chains are not yet stitched (the placed top had four chains of 839
+       and 840 flops).
    * - 18
      - Head H of port 0 retires, and its successor S of port 1 becomes the
        head while port 1's egress slots are full. The arbiter needs S's port
@@ -195,7 +213,7 @@ testbench, the protocol models and the flow.
      - table pipeline Murphi model, and same-address lanes from different
        ports in ``+test=same_address``
      - model and run pass. No directed test yet holds the successor's port
-       at its quota when it becomes the head.
+       at its limit of 16 egress slots when it becomes the head.
    * - 19
      - The pipelined core reset, ORed into every clock-gate enable, also
        opened the AXI clock gate. During a core reset ``axil_clk`` ran at

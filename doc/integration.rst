@@ -58,9 +58,9 @@ leave reset five edges after the banks and count credits from edge E_d+5,
 starting from none. The bank returns its 24 credits one a cycle, with
 ``bankN_credit`` high at edges E_d+8 to E_d+31. A credit returned before
 E_d+5 is lost for good, and the slice then runs short of credits or stops.
-A credit that the bank drives at edge C can bring a request that the bank
-samples at C+4, so the first request after a reset arrives at E_d+12 at the
-earliest. From then on
+A credit that the slice samples at edge C can bring a request that the
+bank samples at C+3, so the first request after a reset arrives at E_d+11
+at the earliest. From then on
 the bank returns one credit for each request that it consumed, at most one
 a cycle, and answers each request within 20 cycles of sampling it.
 
@@ -72,13 +72,13 @@ accepted. ``clN_rsp_ready`` may be held low for a while, but it must not
 depend on ``clN_req_ready`` or on the acceptance of any lane.
 
 While one port's responses are held, the top keeps five of them, and each
-slice stops issuing that port's lanes once the port's eight egress slots
-are full. The other ports' lanes keep going. The held port's newly
+slice stops issuing that port's lanes once the port holds 16 of the slice's
+32 egress slots. The other ports' lanes keep going. The held port's newly
 accepted lanes still take table entries and retry-queue indexes in the
-slices. If the cluster keeps offering lanes, they fill those resources.
-Once a slice's table or retry queue is full, it stops accepting lanes from
-every port until the held responses are taken. A cluster that holds its
-responses should therefore stop offering lanes too.
+slices. If the cluster keeps offering lanes, they fill those resources. Once
+a slice's table or retry queue is full, it stops accepting lanes from every
+port until the held responses are taken. A cluster that holds its responses
+should therefore stop offering lanes too.
 
 Slice clock latency
 -------------------
@@ -88,19 +88,20 @@ reaches each slice clock pin earlier than the band's clock gates by the
 slice's insertion delay less the band's, so that slice and band registers
 see the same latency. The mean latency of each slice's registers must be
 within 30 ps of the band's mean at SS and at FF. The slice's insertion
-delay is taken from its timing view at each corner. Its first clock trees
-gave 325 to 395 ps at SS, against about 50 ps below a band gate, so the
-slice pins lead the band gates by about 300 to 350 ps at SS.
+delay is taken from the timing view of the routed slice at each corner,
+which gives about 430 ps at SS (392 to 467 ps), against about 50 ps below
+a band gate, so the slice pins lead the band gates by about 380 ps at SS.
 
 Scan
 ----
 
-The block has 116 scan chains, 14 in each slice and four at the top, each
-of at most 700 flops. Chain c of slice s is on ``scan_in[s*14+c]`` and
+The block has 118 scan chains, 14 in each slice and six at the top, each of
+at most 700 flops. Chain c of slice s is on ``scan_in[s*14+c]`` and
 ``scan_out[s*14+c]``, with its pins on the south edge beside the slice's
-bank pins. The top's chains are bits 112 to 115, on the east edge. Each scan
+bank pins. The top's chains are bits 112 to 117, on the east edge. Each scan
 flop inverts, so a chain with an odd number of flops returns the inverted
-pattern. ``scan_en`` must be 0 in functional operation.
+pattern. The slice's chains hold 639 or 640 flops. ``scan_en`` must be 0 in
+functional operation.
 
 Power
 -----

@@ -45,12 +45,12 @@ Clock, reset and test
      - scan shift enable, 0 in functional operation
    * - ``scan_in``
      - in
-     - 116
+     - 118
      - chain inputs, chain c of slice s on bit s*14+c, the top's chains on
-       bits 112 to 115
+       bits 112 to 117
    * - ``scan_out``
      - out
-     - 116
+     - 118
      - chain outputs, numbered as ``scan_in``
 
 An AXI clock edge is the ``core_clk`` rising edge that follows an edge at
@@ -120,11 +120,11 @@ lane a cycle while its slices take its lanes.
 
 A response is taken at an edge at which ``clN_rsp_valid`` and
 ``clN_rsp_ready`` are both 1. Once ``clN_rsp_valid`` is 1, it stays 1 with
-the same data and tag until the response is taken. Every accepted lane gets
-exactly one response on the port that accepted it. Its data is the old word
-that the bank returned for the lane's last attempt, whether the compare
-matched or not, and its tag is the lane's tag. Responses of one port can
-return in any order.
+the same data and tag until the response is taken or a core reset starts.
+Every accepted lane gets exactly one response on the port that accepted it.
+Its data is the old word that the bank returned for the lane's last attempt,
+whether the compare matched or not, and its tag is the lane's tag. Responses
+of one port can return in any order.
 
 Bank channels
 ~~~~~~~~~~~~~
@@ -158,7 +158,7 @@ with ``addr[8:6]`` equal to N.
    * - ``bankN_req_id``
      - out
      - 7
-     - request id, returned with the response
+     - request id, 0 to 25, returned with the response
    * - ``bankN_credit``
      - in
      - 1
@@ -196,7 +196,7 @@ at 1 reports a CAS that was not executed, and its data is ignored. The
 sequencer never refuses a response, and a response and a credit may arrive
 in the same cycle.
 
-At most one request with a given id is outstanding at a time, and at most
+The ids of the requests outstanding at one bank are distinct, and at most
 one lane of an address is at the bank at a time. Responses to different ids
 may return in any order. Lanes of one address reach the bank in the order
 in which their slice accepted them, one per round trip.
@@ -324,11 +324,13 @@ effect. A write to CTRL, BACKOFF or AGE_LIMIT with ``axil_wstrb[0]`` at 0 gets
 OKAY and changes nothing.
 
 CTRL.enable at 0 holds every ``clN_req_ready`` low, and lanes already
-accepted complete and return their responses. A write performed at the AXI
-clock edge that is ``core_clk`` edge w reaches the core's copy at w+1 and
-the slices' copies at w+2. A write of 0 to CTRL.enable makes
-``clN_req_ready`` 0 from edge w+3. BACKOFF and AGE_LIMIT
-are used as given in the Specification, Function, Backoff and age.
+accepted complete and return their responses. Let w be the AXI clock edge,
+which is also a ``core_clk`` edge, at which a write is performed and
+``axil_bvalid`` rises. The write reaches the core's copy at w+1 and the
+slices' copies at w+2. A write of 0 to CTRL.enable makes every
+``clN_req_ready`` 0 from edge w+3, so a lane can still be accepted at w+2,
+and a write of 1 lets the readies rise at w+3. BACKOFF and AGE_LIMIT are
+used as given in the Specification, Function, Backoff and age.
 
 STATUS bit 0 is 1 from the edge after E_a to the edge E_d+4, while the
 top's or the slices' logic may still be in reset (see Resets).
@@ -337,31 +339,47 @@ Counters
 ~~~~~~~~
 
 Each slice has eight 32-bit counters that wrap and are cleared by a core
-reset. Counter k of slice s is at address ``0x100 + 0x20*s + 4*k``.
+reset. Counter k of slice s is at address ``0x100 + 0x20*s + 4*k``. The
+last column gives the edge from which the counter includes an event.
 
 .. list-table::
    :header-rows: 1
 
    * - Counter
-     - Adds, in every cycle
+     - Adds 1 for each
+     - Included from edge
    * - 0
-     - the lanes accepted on ``req0_`` and ``req1_``, 0, 1 or 2
+     - lane accepted by the slice on ``req0_`` or ``req1_`` at edge h (up
+       to 2 a cycle)
+     - h+1
    * - 1
-     - 1 for a CAS issued to the bank, one cycle before its
-       ``bankN_req_valid``
+     - CAS that the bank samples at edge S
+     - S-1
    * - 2
-     - 1 for a NACK received
+     - NACK that the slice samples at edge R
+     - R+2
    * - 3
-     - 1 for a response taken by the return crossbar
+     - response taken by the return crossbar at edge h
+     - h+2
    * - 4
-     - 1 for a CAS issued for a head that was NACKed before
+     - CAS counted by counter 1 that retries a head which has received a
+       NACK
+     - S-1
    * - 5
-     - 1 when a fresh lane or a retry candidate waits and the slice holds
-       no credit
+     - cycle ending at edge e in which a fresh lane or a retry candidate
+       waits and the slice holds no credit
+     - e+1
    * - 6
-     - 1 when every table entry is in use
+     - cycle ending at edge e in which every table entry is in use
+     - e+1
    * - 7
-     - 1 when no retry-queue index is free
+     - cycle ending at edge e in which no retry-queue index is free
+     - e+1
+
+A counter read accepted at AXI clock edge c (a ``core_clk`` edge) takes the
+value of slice s at edge c+2+s, so it includes the events included by edge
+c+1+s. A lane accepted by a cluster port at edge t is accepted by its slice
+at t+1 at the earliest.
 
 Responses
 ~~~~~~~~~
@@ -545,10 +563,11 @@ and can be 1 from E_d+6.
 
 A response leaves at an edge with ``rsp_valid`` and ``rsp_ready[rsp_port]``
 at 1. ``rsp_ready[p]`` may depend combinationally on ``rsp_valid`` and
-``rsp_port``. An offer that is not taken may be replaced in the next cycle
-by a response for another port, so ``rsp_valid`` and its fields are not
-held. ``bank_req_id`` is the number of the lane's table entry,
-zero-extended, and ``bank_rsp_id`` returns it.
+``rsp_port``, and inside the slice it only sets a register. The slice
+reloads its offer in every cycle and never offers one response in two
+consecutive cycles, so ``rsp_valid`` and its fields are not held. An offer
+that is not taken is made again later. ``bank_req_id`` is the number of the
+lane's table entry, zero-extended, and ``bank_rsp_id`` returns it.
 
 Where requests meet
 -------------------
@@ -588,26 +607,31 @@ column states what the ports show, or that the order is free.
    * - A head is NACKed while other lanes of its address wait.
      - The head keeps its place, and no waiting lane passes it.
    * - Every table entry is in use (full table).
-     - The slice stops accepting lanes, also those that would only link,
-       before a live entry could be overwritten. Lanes wait at the ports,
-       whose readies fall when their queues fill, and counter 6 counts the
-       cycles.
+     - A lane that hits an entry still links. The first lane to a new
+       address waits in the slice until an entry is freed, and the lanes
+       behind it in the slice wait with it. The slice's readies fall when
+       its ingress queue fills, then the ports' readies when their queues
+       fill. Counter 6 counts the cycles.
    * - Every retry-queue index is in use (full queue).
-     - The same as a full table, and counter 7 counts the cycles.
+     - The slice stops accepting lanes until an index is freed, so no live
+       lane is overwritten. Lanes wait at the ports, whose readies fall
+       when their queues fill, and counter 7 counts the cycles.
    * - The slice holds no bank credit.
      - No request is sent. Lanes wait in the slice and then at the ports,
-       counter 5 counts the cycles. A credit sampled at edge C can bring a
-       request that the bank samples at C+4.
+       and counter 5 counts the cycles. A credit that the slice samples at
+       edge C can bring a request that the bank samples at C+3.
    * - One cluster holds ``clN_rsp_ready`` low.
      - The port's five places at the top fill, and its responses then wait
-       in the slices. Each slice stops issuing that port's lanes when the port's
-       eight egress slots are held and keeps issuing the other ports' lanes.
-       The held port's new lanes still take table entries, and once they
-       fill a slice's table, that slice stops accepting lanes from every
-       port until the responses are taken.
+       in the slices. Each slice stops issuing that port's lanes when the
+       port holds 16 of its 32 egress slots, and keeps issuing the other
+       ports' lanes. The held port's new lanes still take table entries and
+       retry-queue indexes, and once they fill a slice's table or queue,
+       that slice stops taking lanes from every port until the responses
+       are taken.
    * - Responses for several ports are ready in one slice in one cycle.
-     - One is offered a cycle, round-robin over the ports. A port whose
-       ready is low never blocks another.
+     - One is offered a cycle. The ports take turns from the one after the
+       port of the last offer, and a port whose ready is low never blocks
+       another.
    * - Responses for one port are ready in several slices in one cycle.
      - The port's return arbiter takes up to two a cycle, round-robin over
        the slices, and the port returns one a cycle. The order between

@@ -31,13 +31,13 @@ configuration and the locked limits use them.
    * - top
      - ``cas_sequencer``
      - 1
-     - 16,000 of its own planned, 19,956 with 3,358 flops in the trial
+     - 16,000 of its own planned, 19,907 with 3,378 flops in the latest
        synthesis
    * - slice, hardened
      - ``cas_slice``
      - ``u_slice0`` to ``u_slice7``
-     - 24,000 planned, 27,699 with 8,799 flops in the latest trial
-       synthesis, and four macros
+     - 24,000 planned, 28,570 with 8,949 flops in the latest synthesis,
+       and four macros
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +59,9 @@ configuration and the locked limits use them.
      - 10 ns
      - shift
 
-The slice is instantiated with its default ``TABLE_DEPTH`` of 32 and no
-parameter override, and it elaborates for depths of 16 to 48. Shared widths
+The slice is instantiated with its default ``TABLE_DEPTH`` of 26 and no
+parameter override, and it elaborates for depths of 16 to 48. The depth is
+derived in Slice units, Bank channel and credits. Shared widths
 and depths are in the package ``cas_pkg``. Bank N is served by
 ``u_sliceN``, and the owner slice of a lane is ``addr[8:6]``.
 
@@ -125,16 +126,40 @@ waits
 
 ``core_clk`` cycles, where BACKOFF is the register of that name. The first
 NACK therefore waits BACKOFF, the second twice, the third four times and
-every later one eight times as long, up to 255. A NACK that the slice
-samples at edge R loads the backoff at R+1, and the head is eligible in the
-cycle after edge R+1+b. Its retry reaches the bank, which samples it, at
-edge R+5+b at the earliest. A waiting head whose backoff has expired is a
-retry head. A backoff already counting keeps its count when BACKOFF is
-written. The retry count is cleared when the head changes.
+every later one eight times as long, up to 255. Let R be the edge at which
+the slice samples the NACK. The backoff is loaded at R+1, the head is
+eligible in the cycle after edge R+1+b, and the bank samples its retry at
+edge R+5+b at the earliest. When the slice holds no fresh lane and no other
+eligible head, and has a credit and an egress slot for the head's port, the
+bank samples the retry at exactly R+5+b.
 
-A head is aged when more than AGE_LIMIT cycles have passed since its table
-cycle. The issue arbiter takes the fresh lane first, unless the oldest
-eligible retry head is aged. Retry heads go oldest first.
+A NACK sampled at edge R uses the BACKOFF value written at an AXI clock
+edge w with w <= R-2. A backoff already counting keeps its count when
+BACKOFF is written. The NACK count r is cleared when the head changes.
+
+A head that is waiting, whose backoff has expired and that is not at the
+bank is a retry head. This includes a promoted successor and a fresh lane
+that was not issued in its issue cycle. Only the issue of a head that has
+received a NACK counts as a retry (counter 4).
+
+A lane's age is the number of busy cycles since its table cycle, where a
+busy cycle is one in which the slice holds a lane. In a loaded slice every
+cycle is busy. A head is aged when its age exceeds AGE_LIMIT, and its aged
+flag is set at the edge T+AGE_LIMIT+1, where T is the edge that ends its
+table cycle. The flag stays set. An AGE_LIMIT written at AXI clock edge w
+applies to the flags set from edge w+4 on.
+
+The issue arbiter takes the fresh lane first, unless the oldest eligible
+retry head is aged. Retry heads go oldest first, in the order of acceptance
+at the slice, whatever table entries they hold. Consider a slice that holds
+a fresh lane in every cycle and has credits and egress slots to spare. A
+fresh lane that loses its issue cycle, or a NACKed head whose backoff has
+ended before it is aged, reaches the bank exactly AGE_LIMIT+2 cycles after
+the cycle in which it would have been issued as a fresh lane. For a lane
+accepted by a cluster port at edge t whose table cycle ends at t+3 (no
+other lane ahead of it in the slice), the bank samples it at edge
+t+AGE_LIMIT+8, against t+6 as a fresh lane. A NACKed head whose backoff
+ends after it is aged is sampled at exactly R+5+b.
 
 Throughput
 ~~~~~~~~~~
@@ -143,15 +168,17 @@ The request crossbar grants up to two of the four ports a cycle to one
 slice, so a port waits only when three or more ports want the same slice.
 A behavioural model of this arbitration accepted 98.5% of offered lanes per
 port with uniformly random banks at full load, against 82% with one lane a
-slice.
+slice. The workload run of the testbench at commit decfae0 measured 98.36%.
 
-A slice issues one CAS a cycle while it holds a bank credit and a free
-egress slot for the lane's port. A slot is held for about 27 cycles at the
-longest bank round trip, so each port can issue at most eight CAS in 27
-cycles (0.30 a cycle) in one slice. Four ports that share a slice evenly
-keep it issuing every cycle. When the ports of successive lanes are drawn
-at random, the busiest port can reach its quota, and the slice then loses
-issue cycles.
+A slice issues one CAS a cycle while it holds a bank credit and its egress
+can reserve a slot for the lane's port. At the longest bank round trip a
+table entry is reused after 26 cycles and an egress slot after 26 cycles,
+so the 26 entries and the pool of 32 slots sustain one new address a
+cycle. A port may hold at most 16 slots, which lets one port alone issue
+16 CAS in 26 cycles (0.62 a cycle), and two or more ports that share the
+load evenly keep the slice issuing every cycle. The workload run of the
+testbench at commit decfae0 measured one CAS in every cycle with all four
+ports loading one slice.
 
 Pipeline
 --------
@@ -258,9 +285,13 @@ Return path
 
 Each cluster port p has a two-grant round-robin arbiter over the eight
 slices that offer a response for p (``rsp_valid`` with ``rsp_port`` equal
-to p). Its three-bit pointer moves to the slice after the second one taken,
-or after the first when only one is taken. The grant is the slices'
-``rsp_ready[p]``, so ``rsp_ready`` depends combinationally on the slices'
+to p). The search runs from the priority pointer upward, modulo eight, and
+the first and second requesters are found in parallel, by a prefix count
+over the requests at or above the pointer followed by those below it. The
+pointer is kept as a mask of the slices at or above it, and moves to the
+slice after the second one taken, or after the first when only one is
+taken. The grant is the slices' ``rsp_ready[p]``, so ``rsp_ready`` depends
+combinationally on the slices'
 ``rsp_valid`` and ``rsp_port`` and on top registers, never on
 ``clN_rsp_ready``. Behind the arbiter the port has a queue of four
 responses and the output register, which is loaded from the queue or
@@ -293,8 +324,8 @@ Slice units
    * - ``bank_channel``
      - credit register and counter, request register and response register
    * - ``slice_egress``
-     - four response queues of eight, one per port, and the response
-       register to the return crossbar
+     - pool of 32 response slots, the reservations of each port, the offer
+       register to the return crossbar and the handshake register
    * - ``slice_stats``
      - the eight event counters and the counter chain register
    * - ``sram_128x64_2p``
@@ -307,22 +338,23 @@ Ingress
 ~~~~~~~
 
 The ingress queue holds four lanes and takes ``req0_`` before ``req1_``.
-The table takes the queue's head in every cycle and never stalls, because
-the readies have already reserved room for every lane. Two room counters
-are kept in registers. Entry room is the number of free table entries less
-the lanes in the queue and the table's lane register, and index room is the
-number of free retry-queue indexes less the same lanes. Each accepted lane
-takes one of each. A lane that links returns its entry, and a freed entry
-or index returns one, counted a cycle after the table cycle.
-``req0_ready`` is 1 when one queue slot, one entry and one index are left
-after the cycle, and ``req1_ready`` when two of each are left, so
-``req1_ready`` implies ``req0_ready``. A full table therefore also stops
-lanes that would only link, because acceptance comes before the lookup.
+The table takes the queue's head in every cycle, unless the lane in the
+table's lane register waits for an entry (see Table cycle). Table entries
+are not reserved at acceptance, but retry-queue indexes are. Index room is
+a registered count of the indexes that are neither held nor reserved. Each
+accepted lane takes one, and an index returns one in the cycle after its
+lane retires.
+
+``req0_ready`` is 1 when one queue slot and one index are left after the
+cycle, and ``req1_ready`` when two of each are left, so ``req1_ready``
+implies ``req0_ready``. The queue's head counts as leaving at the next edge
+only when the table holds a spare entry and one more entry is free, so the
+readies never depend on the lookup of the lane in the table.
 
 Address table
 ~~~~~~~~~~~~~
 
-An entry holds the chain of one hot address in 135 flops. The bank id of a
+An entry holds the chain of one hot address in 136 flops. The bank id of a
 request is the entry's number, because only one lane of an address is at
 the bank at a time, and a response therefore finds its entry without a
 search.
@@ -376,8 +408,8 @@ through macro D, in which the word at index q holds the lane after lane q.
 Beside the entries the table keeps the spare entry (the next free entry,
 chosen a cycle ahead), the entry written by the previous lane, the entry
 promoted in the previous cycle, the entry whose successor is being
-refilled, the age order of the heads (one bit for each pair of entries, 496
-at 32 entries) and the busy-cycle counter for the age stamps.
+refilled, the age order of the heads (one bit for each pair of entries, 325
+at 26 entries) and the busy-cycle counter for the age stamps.
 
 Table cycle
 ~~~~~~~~~~~
@@ -393,6 +425,13 @@ the last edge. No other bypass is needed, because an entry allocated at the
 last edge was the spare and invalid during the compare. A lane that hits no
 entry allocates the spare entry, becomes its head and goes to the fresh
 register.
+
+A lane that hits no entry while the table holds no spare entry waits in
+the lane register, and the ingress queue behind it holds. Nothing is
+allocated while it waits, so it cannot gain a hit, and its lookup stays
+valid. It allocates at the second edge after an entry is freed, when the
+freed entry has become the spare. A lane that hits an entry never waits.
+Counter 6 counts the cycles in which every entry is in use.
 
 A lane L that hits entry e is linked as follows, where the response column
 is the bank response for e applied in the same cycle.
@@ -461,10 +500,11 @@ meets the candidate, the arbiter decides, and the issue register is written
 at the end of the cycle. A candidate that is not issued is replaced by the
 next pick. A head is eligible in cycle t when its entry is valid, it is not
 in flight, its backoff is 0, it is not the fresh lane, it was not promoted
-in the previous cycle, it is not being issued in cycle t, and its port has a
-free egress slot.
+in the previous cycle, it is not being issued in cycle t, and the egress can
+reserve a slot for its port.
 
-The fresh lane is ready when its port has a free slot and a credit is held.
+The fresh lane is ready when the egress can reserve a slot for its port and
+a credit is held.
 The candidate is ready under the same conditions. The candidate issues if it
 is ready and either aged or the fresh lane is not ready, and otherwise the
 fresh lane issues if it is ready. At most one lane issues a cycle. The issue
@@ -480,9 +520,11 @@ A 10-bit busy-cycle counter advances in every cycle in which the slice holds
 a lane, and its clock is gated off while the slice is empty. A lane's stamp
 is the counter at its table cycle. Stamps are unique and increase in
 acceptance order, because one lane a cycle passes the table, and a head's
-age is the counter less its stamp, modulo 1024. A head or successor is
-marked aged, and stays aged, when its age exceeds AGE_LIMIT. A lane read
-back from D is checked once with a full compare. A lane that waits in D
+age is the counter less its stamp, modulo 1024. The aged flags of the head
+and the successor are set when their stamp equals a threshold register,
+which holds the counter less AGE_LIMIT one cycle late, and a promoted
+successor keeps its flag. A lane read back from D is checked once with a
+full compare. A lane that waits in D
 for more than 1024 cycles can look young when it is read and is then
 marked aged at most 1024 cycles later.
 
@@ -501,42 +543,55 @@ cycles after it samples it, and grants 24 credits. Each request spends a
 credit, and the bank returns one credit for each request that it consumed,
 for a NACK as for a success, by a one-cycle pulse on ``bank_credit``. The
 slice registers ``bank_credit`` and adds it to a five-bit credit counter,
-which is 0 after reset. A credit pulse sampled at edge C can be spent by
-the issue register at edge C+2. The request register loads from the issue
-register in every cycle. The response register samples ``bank_rsp_*`` and
-never refuses a response.
+which is 0 after reset. A credit pulse sampled at edge C can already be
+spent by the issue register at edge C+1, before the counter has taken it.
+The request register loads from the issue register in every cycle. The
+response register samples ``bank_rsp_*`` and never refuses a response.
 
 A credit spent at issue edge k goes with a request that the bank samples at
 k+2. If the bank returns the credit 20 cycles later, the slice samples it at
-k+22 and spends it again at k+24. Each credit therefore serves one issue in 24
-cycles, and 24 credits sustain one issue a cycle at the longest round trip
-with no margin. A bank that returns credits earlier leaves margin.
+k+22 and spends it again at k+23. Each credit therefore serves one issue in
+23 cycles, and 24 credits sustain one issue a cycle at the longest round
+trip with one credit spare.
 
-An entry is held from its allocation to its free edge for about 26 cycles
-at the longest round trip. With a new address every cycle, 26 of the 32
-entries are in use, and the rest serve chains whose heads wait for a retry.
-Every lane holds a retry-queue index from its table cycle to its
-retirement, so the 128 indexes hold those 26 lanes and about 100 lanes
-waiting behind heads.
+An entry is held from one allocation to the next for 26 cycles at the
+longest round trip: three edges from the allocation to the bank's sampling
+edge, 20 for the bank, one from the response register to the free edge, one
+for the freed entry to become the spare and one to allocate it. 26 entries
+are therefore the smallest table that takes a new address every cycle, and
+the default ``TABLE_DEPTH`` is 26. Chains whose heads wait for a retry hold
+entries longer, and new addresses then wait at the table stage. Every lane
+holds a retry-queue index from its table cycle to its retirement, so the
+128 indexes hold the 26 lanes at the bank and about 100 lanes waiting
+behind heads.
 
 Egress
 ~~~~~~
 
-The egress has one queue of eight responses (64-bit data and tag) for each
-port, a reserved count and a stored count for each port. The reserved
-count rises at an issue and falls when a response leaves or when a NACK is
-applied, and a port has a free slot while its reserved count is below 8. A
-bank response therefore always has room. A retirement writes the old value
-and the head's tag into its port's queue at the table-cycle edge.
+The egress is a pool of 32 response slots (64-bit data, tag and port)
+shared by the four ports. Each port has a reserved count, which rises at an
+issue and falls when a response leaves or when a NACK is applied. The
+egress can reserve a slot for a port while that port holds fewer than 16
+and the four ports together fewer than 32. A bank response therefore always
+has room, and a stalled port leaves at least 16 slots to the others. A
+retirement writes the old value, the head's tag and its port into the
+lowest free slot at the table-cycle edge.
 
-``rsp_valid``, ``rsp_port``, ``rsp_data`` and ``rsp_tag`` are a register
-that is loaded in every cycle in which a queue holds a response. The choice
-is round-robin, starting at the port after the current ``rsp_port`` and
-taking the current port last, and after a handshake the current port's next
-response is offered. An offer that is not taken moves on to another port
-with a response in the next cycle, so a stalled port never blocks another.
-A bank response sampled at edge R is written to its queue at R+1, offered
-from R+2 and can leave at R+3 at the earliest.
+``rsp_valid``, ``rsp_port``, ``rsp_data`` and ``rsp_tag`` are the offer
+register, which is loaded in every cycle in which a slot holds a response
+other than the one on offer. ``rsp_ready`` only sets the handshake register,
+``taken``, at the edge of the handshake. The slot that left is removed and
+its reservation released at the next edge, and the offer loaded meanwhile
+never repeats the slot that was on offer. The next offer is therefore
+chosen from registered state only. The ports take turns, starting at the
+port after the current ``rsp_port`` and taking the current port last, and
+within a port the slots take turns from the one after that port's last
+offer. A response is never offered in two consecutive cycles, an offer that
+is not taken is made again later, and a stalled port never blocks another.
+The slice still sends one response a cycle while it holds two or more. A
+bank response sampled at edge R is written to its slot at R+1, offered from
+R+2 and can leave at R+3 at the earliest. A slot is reserved for 26 cycles
+from its issue edge at the longest round trip.
 
 Counters and counter chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -550,6 +605,12 @@ bits. A slice that sees a valid request with done clear and a hop count of
 0 puts the selected counter into the data field and sets done. It forwards
 any other request that is not done with the hop count less one, and passes
 a done request unchanged. The slices are identical and need no index.
+
+The counters add their events one cycle late, because the event bits are
+registered before the adders. Counter 3 counts the handshake register, so
+it adds a response two cycles after its handshake. The edge at which each
+counter shows its events is given in the Interface document, section
+Counters.
 
 A counter read accepted at AXI clock edge n, which is core edge c, is
 launched from the register bridge at c+1, leaves slice 7 after c+9, is
@@ -667,13 +728,14 @@ band gate to its registers, and S the insertion delay from a slice's clock
 pin to its registers. Each slice clock pin is reached at G - (S - B), that
 is, earlier than the band's gates by the slice's insertion delay less the
 band's, and the slice's registers then see the same latency as the band's.
-S is taken from the slice's own clock tree at each corner. It was first
-estimated at 200 ps, and the slice's first clock trees gave 325 to 395 ps
-at SS. With B about 50 ps, the slice pins lead the band gates by about
-300 to 350 ps at SS, and the band gates need that much more delay than the
-slice pins in the top's tree. The target holds when the mean latency of each slice's registers is
-within 30 ps of the mean latency of the band's registers at SS and at FF,
-as the flat timing across the hierarchy measures.
+S is taken from the timing view of the routed slice at each corner, as the
+mean of its shortest and longest clock paths. The view gives 392 to 467 ps
+at SS (about 430 ps mean), 273 to 322 ps at TT and 209 to 247 ps at FF.
+With B about 50 ps, the slice pins lead the band gates by about 380 ps at
+SS, and the band gates need that much more delay than the slice pins in
+the top's tree. The target holds when the mean latency of each slice's
+registers is within 30 ps of the mean latency of the band's registers at
+SS and at FF, as the flat timing across the hierarchy measures.
 
 Resets
 ------
@@ -727,8 +789,9 @@ register. STATUS bit 0 is set after E_a and cleared after E_d+4.
 
 A core reset alone clears the port queues, the crossbars, the slices, the
 counters and the counter chain. In the slice it clears every valid flag,
-pointer, count, room counter and ready, the spare entry and spare index,
-the credit counter and the busy-cycle counter, and marks all indexes free.
+pointer, count, index room count, reservation and ready, the spare entry
+and spare index, the egress slots, the credit counter and the busy-cycle
+counter, and marks all indexes free.
 Data registers, the age order, the stamps and the macro contents are not
 reset. It keeps the AXI registers, and the configuration copies, which
 reload from them every cycle, keep the programmed settings. A lane that the
@@ -785,14 +848,14 @@ Scan and clock gating
 Scan is full. Flip-flops are swapped for scan flops (``SDFH``) after the
 floorplan and stitched by location after the first global placement. The
 ASAP7 scan flop has only an inverted output, so data inverts at every flop
-of a chain. A chain holds at most 700 flops. The chain count follows the
-trial synthesis. Its slice has had 8,799 to 9,813 flops as the RTL moved,
-which needs 13 to 15 chains, and 14 chains a slice are used, 629 flops each
-at 8,799. With four chains at the top there are 116 in all. The top's
-3,358 flops need at least five chains, so its count must rise with the
-next change of the package.
-``scan_in[s*14+c]`` and ``scan_out[s*14+c]`` are chain c of slice s, and
-bits 112 to 115 are the top's own chains. The widths come from ``cas_pkg``.
+of a chain. A chain holds at most 700 flops, and the chain counts follow
+the synthesis. The slice has 8,949 flops in its latest synthesis and has
+had 8,799 to 9,813 as the RTL moved, which needs 13 to 15 chains. It has
+14 chains, of 639 and 640 flops in the routed slice. The top's own 3,378
+flops need at least five chains, and six are used, about 563 flops each,
+so there are 118 chains in all. ``scan_in[s*14+c]`` and
+``scan_out[s*14+c]`` are chain c of slice s, and bits 112 to 117 are the
+top's own chains. The widths come from ``cas_pkg``.
 In the RTL the top's own scan inputs are unread and its scan outputs are
 tied to 0, and its chains exist only in the layout. ``scan_en`` is buffered
 as a tree and drives every clock gate's test enable.
@@ -811,10 +874,10 @@ within 15% of full load.
      - Gates
      - Groups
    * - slice
-     - about 236
+     - 209
      - five a table entry (address, head, successor, tail, state), 32 egress
        slots, four ingress slots, eight macro clocks, eight counters, and
-       about 20 control and pipeline groups
+       27 control and pipeline groups
    * - top
      - 32
      - head and spare lane of each port queue, the output register and the
@@ -833,8 +896,10 @@ The first estimate took 6,000 scan flops of 0.36 um\ :sup:`2` and 18,000
 other cells of 0.10 um\ :sup:`2`, 4,000 um\ :sup:`2` a slice, and gave a
 slice of 53 x 179 um and a die of 480 x 240 um. At that size the slice of
 the trial synthesis would start near 69% utilization, so the sizes were
-derived again from its latest netlist, with 27,699 cells and 8,799 flops.
-They are derived again whenever the RTL moves.
+derived again from its netlist of 27,699 cells and 8,799 flops, with a
+slice core of 12,048 um\ :sup:`2` at 54%. They are checked again whenever
+the RTL moves. The table gives the check for the latest synthesis, 28,570
+cells and 8,949 flops, which still fits the slice.
 
 .. list-table::
    :header-rows: 1
@@ -843,19 +908,19 @@ They are derived again whenever the RTL moves.
      - Derivation
      - Value
    * - slice cells
-     - 4,561 um\ :sup:`2` synthesized, and 0.0729 um\ :sup:`2` for each of
-       the 8,799 flops when it is swapped for a scan flop
-     - 5,202 um\ :sup:`2`
+     - 4,659 um\ :sup:`2` synthesized, and 0.0729 um\ :sup:`2` for each of
+       the 8,949 flops when it is swapped for a scan flop
+     - 5,311 um\ :sup:`2`
    * - slice macros
      - four of 8.36 x 33.6 um
      - 1,124 um\ :sup:`2`
-   * - hold buffers and taps
-     - five ``BUFx2`` of 0.0875 um\ :sup:`2` for each of the 80 driven
-       inputs of the four macros, and about 40 um\ :sup:`2` of taps
-     - 180 um\ :sup:`2`
+   * - taps
+     - 2,284 ``TAPCELL`` of 0.029 um\ :sup:`2`
+     - 67 um\ :sup:`2`
    * - slice core
-     - 6,506 um\ :sup:`2` at 54% utilization
-     - 12,048 um\ :sup:`2`
+     - 6,502 um\ :sup:`2` would need 12,041 um\ :sup:`2` at 54%, and the
+       outline gives 58.968 x 205.2 um
+     - 12,100 um\ :sup:`2`, 53.7% at the start
    * - band height
      - about 1,300 horizontal tracks (744 request wires over the full
        width, the return, grant, ``cfg_`` and ``stat_`` wires) on M4 and M6
@@ -873,10 +938,15 @@ They are derived again whenever the RTL moves.
        58.968 x 205.2 um (1,092 sites by 760 rows)
      - 60.048 x 206.280 um
 
+Layout adds its buffers to the start. The routed slice holds 4,833 hold
+buffers, most of them on scan hops between clock-tree leaves at FF, and
+uses 64.8% of its core without fill.
+
 The outline is 2:1, and the channels between slices are 6.048 um wide,
 within the 12 um allowed. Slice N is placed at x = 3.024 + 66.096 N um and
-y = 2.970 um, and the band runs from y = 209.25 um to the north edge. The 744 request wires are the four port buses, each with
-the 184-bit lane, its valid and its ready.
+y = 2.970 um, and the band runs from y = 209.25 um to the north edge, 55.08
+um high. The 744 request wires are the four port buses, each with the
+184-bit lane, its valid and its ready.
 
 The eight slices stand in one row along the south edge in bank order, from
 bank 0 at the west to bank 7 at the east. Each slice is a strip from its
@@ -887,18 +957,20 @@ arbiters sit in the middle of the band. ``cfg_`` and ``stat_`` run as
 narrow buses along the band. The top routes over the slices only on M7,
 which is vertical.
 
-Inside a slice, the ingress is placed at the north, the table and arbiter
-in the middle and the bank channel at the south. The four macros stack in
-a column centred on the east edge of the core, unrotated, so that their
-pins, all on their west edge on M4, face the logic. From north to south
-they are D, A, B and C, which puts the links next to the table and the
-compare and swap values next to the bank channel. The column has a 2 um
-soft keep-out on its west, north and south sides, which global placement
-leaves free and the legalizer can fill with hold buffers, about five for
-each macro input. Tap cells are placed every 25 um. The slice's signal pins
-are on M5, with ``core_clk`` and ``core_rst_n`` in the middle of the north
-edge between the two groups of lane, response, settings and chain pins, and
-the scan pins at the east end of the south edge after the bank pins.
+Inside a slice, the ingress is placed at the north, the table and arbiter in
+the middle and the bank channel at the south. The four macros stack in a
+column centred on the east edge of the core, unrotated, so that their pins,
+all on their west edge on M4, face the logic. From north to south they are
+D, A, B and C, which puts the links next to the table and the compare and
+swap values next to the bank channel. The column has a 2 um soft keep-out on
+its west, north and south sides, which global placement leaves free and the
+legalizer can fill with hold buffers, about five for each macro input. The
+macros are placed on the M4 track grid, because pins that miss the tracks by
+a fraction of the pitch have no access point. Tap cells are placed every 25
+um. The slice's signal pins are on M3 and M5, at least 0.1 um apart, with
+``core_clk`` and ``core_rst_n`` in the middle of the north edge between the
+two groups of lane, response, settings and chain pins, and the scan pins at
+the east end of the south edge after the bank pins.
 
 .. list-table::
    :header-rows: 1
@@ -931,8 +1003,9 @@ Power grid and IR drop
 
 The supplies are VDD and VSS. The slice grid has rails on M1 and M2, straps
 of 0.12 um at a 2.16 um pitch on M5 and of 0.288 um at a 4.32 um pitch on
-M6, with its supply pins on M6. The macros' M4 supply bars are joined to
-the M5 straps. The band has the same rails and straps, and the top adds
+M6, with its supply pins on M6. The M5 straps end at the core edge, to
+keep them clear of the M5 signal pins, and the macros' M4 supply bars are
+joined to them. The band has the same rails and straps, and the top adds
 straps of 0.544 um on M7 and of 1.6 um on M8 and M9, each at a 21.6 um
 pitch, which join the slices' M6 pins through M7. Its supply pins are the
 M9 straps. The top has a mesh on M8
@@ -942,7 +1015,8 @@ macro is counted at 3 mW, 96 mW over the 32 macros.
 The static drop of 2% per rail is shared between the levels, because their
 drops add. The slice takes 0.5%, from its M6 pins to its cells and macros,
 and the top takes 1.5%, from the feed points to the slice pins and the band
-cells. At the typical corner of 0.7 V these are 3.5 mV and 10.5 mV.
+cells. At the typical corner of 0.7 V these are 3.5 mV and 10.5 mV. The
+sign-off run of the routed slice found 0.92 mV (0.131%) at 17.2 mW.
 
 The feed points are the SoC's bumps on M9. The bump sites are placed on a
 20 um pitch along each row and a 40 um pitch between rows, alternating VDD
@@ -1090,10 +1164,10 @@ uncertainty, 1,212 ps.
      - 1,000 ps
      - 212 ps
    * - ``rsp_ready[3:0]``
-     - return arbiters, there and back, 388 ps
-     - 600 ps
+     - return arbiters, there and back, 788 ps
+     - 1,000 ps
      -
-     - 612 ps
+     - 212 ps
    * - ``cfg_*``, ``core_rst_n``
      - band register to the register at the slice pin
      - 900 ps
@@ -1135,7 +1209,9 @@ to output and the pin buffer. ``rsp_ready[p]`` is the grant of port p's
 return arbiter and depends combinationally on ``rsp_valid`` and
 ``rsp_port`` of all eight slices. The loop from a slice's response register
 through the top and back into the same slice closes in 1,212 ps: 212 ps to
-the pin, 388 ps in the top's arbiters and 612 ps for the slice's dequeue.
+the pin, 788 ps in the top's wires and arbiters, and 212 ps in the slice,
+where ``rsp_ready`` only sets the handshake register (143.6 ps in the
+slice's netlist at SS).
 The bank and scan budgets at the slice are 50 ps tighter than the top's,
 because the top adds a port buffer between the slice pin and the port. At
 equal figures the top would miss by that buffer's delay.
@@ -1194,7 +1270,8 @@ sections above:
   entries allocated.
 - The successor's port and tag are stored beside its link, or the response
   goes to the wrong port.
-- The ingress readies count the lanes in the ingress and table stages.
+- The ingress readies count the retry-queue indexes of the lanes in the
+  ingress and table stages.
 - After a core reset the bank's first credit must come after the slice
   leaves reset, and every message in flight at E_a must be gone by E_d.
 - Memory may show the effect of a lane that the bank consumed before a core
@@ -1202,25 +1279,24 @@ sections above:
 
 The models leave out cycle timing of the reset (the channel model treats
 the reset as phases and assumes that nothing is in flight at E_d), the
-round-trip bound, two lanes a cycle at the ingress, the egress quota and
+round-trip bound, two lanes a cycle at the ingress, the egress slots and
 stalled ports, the arbiter's priorities, the backoff formula and the age
 rule (all free choices in the models), macros B and C, the issue and bank
 registers, AXI and the counter chain. The table model also differs from
-the RTL in three details that give the same chains. It links the third
-lane of a chain through a forwarded D write where the RTL loads it into the
-successor field, it issues a lane that links behind a retiring lone head as
-a retry head where the RTL holds it in the fresh register, and it lets a
-lane wait in the table stage when every entry is in use, which the RTL's
-ingress readies prevent. Liveness does not cover
-the starvation of one head by the arbiter, which the age rule handles and
-the testbench measures.
+the RTL in two details that give the same chains. It links the third lane
+of a chain through a forwarded D write where the RTL loads it into the
+successor field, and it issues a lane that links behind a retiring lone
+head as a retry head where the RTL holds it in the fresh register. Like
+the RTL since commit decfae0, it lets a lane wait in the table stage when
+every entry is in use. Liveness does not cover the starvation of one head
+by the arbiter, which the age rule handles and the testbench measures.
 
 Verification
 ------------
 
 The top-level testbench is self-checking against a reference model in
-SystemVerilog, with a bank model of the stated round trip and credits that NACKs by line,
-and runs these tests.
+SystemVerilog, with a bank model of the stated round trip and credits that
+NACKs by line, and runs these tests.
 
 .. list-table::
    :header-rows: 1
@@ -1235,14 +1311,19 @@ and runs these tests.
    * - ``+test=same_address``
      - a second lane of an address offered 0 to 34 cycles after the first,
        also behind a NACKed lone head, one address from two and four ports
-       in one cycle, two-address chains from all ports with NACKs, and
-       back-to-back pairs from one port
+       in one cycle, two-address chains from all ports with NACKs,
+       back-to-back pairs from one port, and two- and three-lane chains in
+       every table entry with counter 4 read after each round
    * - ``+test=hot_nack``
      - hot addresses of one line with NACK storms, a lane NACKed 18 times,
-       and the backoff steps of BACKOFF 80
+       the backoff steps of BACKOFF 80 and of BACKOFF 130 in every entry,
+       the exact issue edge of aged heads at AGE_LIMIT 20 and 36 in every
+       slice, and 24 waiting heads a slice reaching the bank oldest first
    * - ``+test=full``
      - a slice that NACKs everything, with 40 distinct addresses to fill
-       the table and then 192 lanes on 16 addresses to fill the retry queue
+       the table and then 192 lanes on 16 addresses to fill the retry queue,
+       and 128 lanes taken by every slice after a core reset that cut 64
+       NACKed lanes
    * - ``+test=no_credit``
      - one bank and then all banks keeping their credits, then credits
        returned 1 to 60 cycles after the request
@@ -1274,7 +1355,15 @@ Every run checks that each accepted lane gets exactly one response, on its
 port, with its tag and the old value that the bank returned for it, that
 lanes of one address reach the bank in slice acceptance order, that no two
 lanes of one address are at the bank at once, that no request goes out
-without a credit, and that the readies follow the reset rules.
+without a credit, that no two requests in flight to one bank share an id,
+that retries keep the timing of Function, Backoff and age, and that the
+readies follow the reset rules.
+
+At commit decfae0 all twelve runs pass, ``+test=random`` with seeds 1 to 5,
+and the runs cover every line (607 of 607) and every branch (189 of 189)
+of the RTL. The port rotation of the slice's egress (Slice units, Egress)
+is not checked, because the return crossbar's queues hide the slice's
+offers from the ports.
 
 Each fault that the protocol models caught is a directed case of a run.
 The model cycles become offsets between one lane's table cycle and another
@@ -1316,46 +1405,76 @@ lane's bank response, which the run sweeps by a few cycles either side.
        during the reset
      - ``+test=core_reset``
 
-The project's own scripts also simulate a scan shift through every chain,
-run a short four-state simulation in which no control output is unknown
-after reset, and time the slices and the top flat across the hierarchy.
+The project's own scripts check what sign-off does not measure. A scan
+shift simulation of the stitched netlist pushes 64 bits through every
+chain, with each chain's parity taken from the netlist. A four-state
+simulation of the RTL checks 113 control outputs at every edge after both
+resets. Further scripts report the SLVT share, the slice's starting
+utilization, the channel widths, the derates that the timer applies, and
+idle against full-load power from the workload run's activity. Each one
+fails on a deliberate fault (a cut scan link, a flop left out of the reset,
+a loosened derate). The flat timing across the hierarchy reads each level's
+netlist and parasitics at SS and FF.
 
 Targets
 -------
+
+The result column names the run. "Slice sign-off" is the timing and layout
+sign-off run of the routed slice, "workload run" is the workload run of the
+testbench at commit decfae0 with seed 1, and "own checks" are the scripts
+of Verification on the routed slice and the placed top.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Value
+     - Result
    * - ``core_clk``
      - 800 MHz at SS, 0.63 V, 100 C with the derates above, and hold at SS
        and FF
+     - slice sign-off: setup +27.2 ps at SS, hold +17.9 ps at SS and
+       +6.9 ps at FF. The top is not yet routed.
    * - ``axil_clk``, ``scan_clk``
      - 400 MHz, 100 MHz
+     - slice sign-off: shift setup +7,081 ps at SS
    * - SLVT share
      - at most 32% of cells
+     - own checks: 8.2% in the slice, 8.8% in the top with its slices
    * - maximum transition
      - 100 ps on data, 60 ps on clocks
+     - slice sign-off: no violation
    * - clock trunks (nets above the leaf buffers)
      - M5 and M6 in the slices, M5 to M7 at the top
+     - slice: 223 trunk nets, none off M5 and M6. The top is not yet
+       routed.
    * - idle standard-cell power (clocks running, no CAS traffic)
      - at most 15% of full load
+     - own checks on the slice, first measurement: 22.3% (1.35 mW against
+       6.03 mW), a miss
    * - static IR drop
      - 2% a rail, 0.5% in the slice and 1.5% at the top
+     - slice sign-off: 0.131%. The top is not yet routed.
    * - ``port_accept_pct``, lanes accepted per port per cycle while every
        port offers a lane every cycle to uniformly random banks with
        distinct addresses
      - at least 98%
+     - workload run: 98.36% (98.20% to 98.51% over seeds 1 to 8)
    * - ``slice_issue_pct``, CAS issued per cycle by one slice that all four
        ports load with distinct addresses at the longest bank round trip
      - at least 99%
+     - workload run: 100.00%
    * - ``fresh_latency_cycles``, most cycles from acceptance at a port to
        the bank request for a lane to an idle address without contention
      - at most 8
+     - workload run: 6
    * - starting utilization of a slice
      - 54%
+     - own checks: 53.7%
    * - channels between slices
      - at most 12 um
+     - own checks on the placed top: 6.048 um
    * - scan chain length
      - at most 700 flops
+     - own checks on the slice: 639 and 640. The top's six chains are not
+       yet stitched.
