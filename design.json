@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 7,
+    "seconds": 9,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

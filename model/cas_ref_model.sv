@@ -18,6 +18,8 @@ package cas_ref_model_pkg;
     bit [DATA_W-1:0] swap;
     longint accepted;
     longint first_issue = -1;
+    longint last_issue = -1;
+    int last_id = -1;
     longint last_nack = -1;
     int issues = 0;
     int nacks = 0;
@@ -204,6 +206,8 @@ package cas_ref_model_pkg;
       lane.issues++;
       if (lane.first_issue < 0)
         lane.first_issue = cycle;
+      lane.last_issue = cycle;
+      lane.last_id = id;
       chain.at_bank = lane;
       in_flight[key] = lane;
       return lane;

@@ -93,6 +93,8 @@ module cas_bank
         note_event(INDEX);
         if (measure_issue)
           bank_issues[INDEX]++;
+        if (lane != null && log_issues)
+          issue_log[INDEX].push_back(lane);
         if (lane != null) begin
           if (lane.issues > 1)
             retry_count[INDEX]++;

@@ -76,6 +76,8 @@ package cas_bench_pkg;
   bit measure_issue = 0;
   int unsigned bank_issues[NUM_SLICES] = '{default: 0};
   cas_lane probe_lanes[$];
+  bit log_issues = 0;
+  cas_lane issue_log[NUM_SLICES][$];
   bit cluster_busy[NUM_PORTS] = '{default: 0};
   int port_returns[NUM_PORTS] = '{default: 0};
   longint last_return = 0;

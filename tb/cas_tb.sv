@@ -756,6 +756,59 @@ module cas_tb;
     latency_max = BANK_ROUND_TRIP;
   endtask
 
+  // Two- and three-lane chains in every entry of every slice, with the lanes of one address spread over
+  // other addresses' table cycles, so that successors wait while other lanes pass and every chain ends with
+  // a two-lane retire.
+  task automatic chains_everywhere();
+    localparam int ADDRESSES = 24;
+    localparam int OVER_FULL = 32;
+    bit [ADDR_W-1:0] addrs[NUM_SLICES][ADDRESSES];
+
+    for (int round = 0; round < 2; round++) begin
+      latency_min = round == 0 ? 6 : 12;
+      latency_max = round == 0 ? 14 : BANK_ROUND_TRIP;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        nack_pct[slice] = 10;
+        foreach (addrs[slice][index])
+          addrs[slice][index] = fresh_addr(slice);
+      end
+      for (int group = 0; group < ADDRESSES; group += NUM_PORTS)
+        for (int lane = 0; lane < 3; lane++)
+          for (int index = group; index < group + NUM_PORTS; index++)
+            for (int slice = 0; slice < NUM_SLICES; slice++)
+              if (lane < 2 || (index + round) % 2 == 1)
+                push_lane((slice + index + lane) % NUM_PORTS, addrs[slice][index], 0);
+      wait_answered(3000);
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        nack_pct[slice] = 0;
+      idle(QUIET_CYCLES + 10);
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        read(counter_addr(slice, 4));
+    end
+
+    // three-lane chains in a full table while the banks keep their credits, so that every entry promotes a
+    // successor that then issues as a retry head without a NACK
+    latency_min = 4;
+    latency_max = 10;
+    for (int bank = 0; bank < NUM_SLICES; bank++)
+      credit_hold[bank] = 1;
+    for (int index = 0; index < OVER_FULL; index++)
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        bit [ADDR_W-1:0] addr = fresh_addr(slice);
+        for (int lane = 0; lane < 3; lane++)
+          push_lane((slice + lane) % NUM_PORTS, addr, 0);
+      end
+    idle(400);
+    for (int bank = 0; bank < NUM_SLICES; bank++)
+      credit_hold[bank] = 0;
+    wait_answered(3000);
+    idle(QUIET_CYCLES + 10);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      read(counter_addr(slice, 4));
+    latency_min = 1;
+    latency_max = BANK_ROUND_TRIP;
+  endtask
+
   // same-address pairs, link and retire in one cycle, one address from several ports at once
   task automatic run_same_address();
     int trial = 0;
@@ -788,6 +841,8 @@ module cas_tb;
     wait_answered(3000);
     nack_pct[5] = 0;
 
+    chains_everywhere();
+
     // back-to-back pairs from one port
     for (int round = 0; round < 8; round++) begin
       addr = fresh_addr(round);
@@ -804,6 +859,158 @@ module cas_tb;
     idle(600);
     drain();
     read_counters(5);
+  endtask
+
+  // A retry head is picked at edge t+limit+5 after its port edge t, issued at t+limit+6 and sampled by the
+  // bank at t+limit+8, against t+6 for a fresh lane.
+  localparam int FRESH_SAMPLE = 6;
+  localparam int AGED_SAMPLE = 8;
+  localparam int RETRY_SAMPLE = 5;
+
+  // Every slice of the group takes exactly one lane a cycle, from the ports in turn, so that it always holds a
+  // fresh lane. A group has at most three slices, because with four every response port runs at one response
+  // a cycle and its egress slots can run out. A lane NACKed once waits until it is aged and then takes the
+  // cycle of the fresh lane, which waits in its turn. NACKs are spaced so that no two of these chains meet.
+  task automatic age_flood(int limit, int first_slice, int slices, int length, int latency, int chains);
+    localparam int FIRST_NACK = 12;
+    longint start;
+    longint last_fresh;
+    int taken[longint];
+    int checked[NUM_SLICES];
+    bit [(1 << ID_W) - 1:0] entries[NUM_SLICES];
+    int step = limit + 2;
+
+    write_register(BACKOFF, 1);
+    write_register(AGE_LIMIT, limit);
+    latency_min = latency;
+    latency_max = latency;
+    probe_lanes.delete();
+    start = cycle + 8;
+    for (int n = 0; n < length; n++)
+      for (int slice = first_slice; slice < first_slice + slices; slice++) begin
+        int port = (slice + n) % NUM_PORTS;
+        bit [ADDR_W-1:0] addr = fresh_addr(slice);
+        for (int chain = 0; chain < chains; chain++)
+          if (n == FIRST_NACK + slice + chain * (step + step / chains + 1))
+            nack_left[addr] = 1;
+        push_lane(port, addr, start + n, 0, 1);
+      end
+    wait_answered(length + 2000);
+    last_fresh = start + length - 1 + FRESH_SAMPLE;
+
+    foreach (probe_lanes[index]) begin
+      cas_lane lane = probe_lanes[index];
+      int slice = slice_of(lane.addr);
+      longint aged = lane.accepted + limit + AGED_SAMPLE;
+      longint due;
+      if (taken.exists(lane.accepted * NUM_SLICES + slice))
+        taken[lane.accepted * NUM_SLICES + slice]++;
+      else
+        taken[lane.accepted * NUM_SLICES + slice] = 1;
+      if (lane.nacks == 0) begin
+        if (lane.first_issue != lane.accepted + FRESH_SAMPLE && aged <= last_fresh && lane.first_issue != aged)
+          fail($sformatf("age limit %0d: %s reached the bank %0d cycles after acceptance, expected %0d or %0d",
+                         limit, lane.name(), lane.first_issue - lane.accepted, FRESH_SAMPLE, limit + AGED_SAMPLE));
+        else if (lane.first_issue == aged) begin
+          checked[slice]++;
+          entries[slice][lane.last_id] = 1;
+        end
+      end else begin
+        due = lane.last_nack + RETRY_SAMPLE + 1 > aged ? lane.last_nack + RETRY_SAMPLE + 1 : aged;
+        if (due <= last_fresh && lane.last_issue != due)
+          fail($sformatf("age limit %0d: %s retried %0d cycles after acceptance, expected %0d",
+                         limit, lane.name(), lane.last_issue - lane.accepted, due - lane.accepted));
+        else if (due <= last_fresh) begin
+          checked[slice]++;
+          entries[slice][lane.last_id] = 1;
+        end
+      end
+    end
+
+    for (int slice = first_slice; slice < first_slice + slices; slice++) begin
+      for (longint when = start; when < start + length; when++)
+        if (!taken.exists(when * NUM_SLICES + slice) || taken[when * NUM_SLICES + slice] != 1) begin
+          fail($sformatf("age limit %0d: slice %0d did not take one lane in cycle %0d of the flood", limit, slice, when - start));
+          break;
+        end
+      if (checked[slice] < chains)
+        fail($sformatf("age limit %0d: slice %0d issued %0d aged lanes", limit, slice, checked[slice]));
+      $display("age limit %0d slice %0d: %0d aged issues checked, entries %h", limit, slice, checked[slice], entries[slice]);
+    end
+    probe_lanes.delete();
+    latency_min = 1;
+    latency_max = BANK_ROUND_TRIP;
+  endtask
+
+  // Every slice spends its credits on 24 heads while the banks keep the returned credits. Three of four heads
+  // are NACKed and wait, the others retire, and younger heads then take the freed entries without a credit.
+  // When the credits come back the heads must reach the bank oldest first, whatever entries they hold.
+  task automatic retry_order();
+    localparam int FREED = 4;
+    localparam int YOUNGER = 6;
+    bit [ADDR_W-1:0] addr;
+
+    write_register(BACKOFF, 100);
+    latency_min = 4;
+    latency_max = 8;
+    for (int bank = 0; bank < NUM_SLICES; bank++)
+      credit_hold[bank] = 1;
+    for (int lane = 0; lane < BANK_CREDITS; lane++)
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        addr = fresh_addr(slice);
+        if (lane % FREED != 1)
+          nack_left[addr] = 1;
+        push_lane(slice % NUM_PORTS, addr, 0);
+      end
+    idle(300);
+    for (int lane = 0; lane < YOUNGER; lane++)
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        push_lane(slice % NUM_PORTS, fresh_addr(slice), 0);
+    idle(100);
+
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      issue_log[slice].delete();
+    log_issues = 1;
+    for (int bank = 0; bank < NUM_SLICES; bank++)
+      credit_hold[bank] = 0;
+    wait_answered(1000);
+    log_issues = 0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      if (issue_log[slice].size() != BANK_CREDITS - BANK_CREDITS / FREED + YOUNGER)
+        fail($sformatf("slice %0d issued %0d waiting heads when its credits returned, expected %0d", slice,
+                       issue_log[slice].size(), BANK_CREDITS - BANK_CREDITS / FREED + YOUNGER));
+      for (int index = 1; index < issue_log[slice].size(); index++)
+        if (issue_log[slice][index].serial < issue_log[slice][index - 1].serial) begin
+          fail($sformatf("slice %0d issued %s (entry %0d) before the older %s (entry %0d)", slice,
+                         issue_log[slice][index - 1].name(), issue_log[slice][index - 1].last_id,
+                         issue_log[slice][index].name(), issue_log[slice][index].last_id));
+          break;
+        end
+      issue_log[slice].delete();
+    end
+    latency_min = 1;
+    latency_max = BANK_ROUND_TRIP;
+  endtask
+
+  // Every head of a full table is NACKed three times at a BACKOFF of 130, so that each entry counts 130, 255
+  // and 255 cycles.
+  task automatic long_backoff();
+    localparam int NACKS = 3;
+    localparam int LANES = 26;
+    bit [ADDR_W-1:0] addr;
+
+    write_register(BACKOFF, 130);
+    latency_min = 2;
+    latency_max = 12;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        addr = fresh_addr(slice);
+        nack_left[addr] = NACKS;
+        push_lane((slice + lane) % NUM_PORTS, addr, 0);
+      end
+    wait_answered(2000);
+    latency_min = 1;
+    latency_max = BANK_ROUND_TRIP;
   endtask
 
   // a hot address with NACK storms
@@ -849,6 +1056,62 @@ module cas_tb;
     wait_answered(3000);
     drain();
     read_counters(HOT_SLICE);
+
+    retry_order();
+    long_backoff();
+    for (int group = 0; group < 2; group++) begin
+      age_flood(group == 0 ? 20 : 36, 0, 3, 500, 13 + group, 4);
+      age_flood(group == 0 ? 20 : 36, 3, 3, 500, 13 + group, 4);
+      age_flood(group == 0 ? 20 : 36, 6, 2, 500, 13 + group, 4);
+    end
+    drain();
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      read(counter_addr(slice, 4));
+  endtask
+
+  // A core reset while every slice holds 64 lanes, then 128 lanes on 16 addresses for every slice, all NACKed:
+  // each slice must take all 128, so no retry-queue index may be lost over the reset.
+  task automatic queue_after_reset();
+    localparam int HALF = QUEUE_DEPTH / 2;
+    localparam int ADDRESSES = 16;
+    bit [ADDR_W-1:0] addrs[NUM_SLICES][ADDRESSES];
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit done;
+
+    write_register(BACKOFF, 4);
+    latency_min = 4;
+    latency_max = 8;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      nack_pct[slice] = 100;
+      foreach (addrs[slice][index])
+        addrs[slice][index] = fresh_addr(slice);
+    end
+    for (int lane = 0; lane < HALF; lane++)
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        push_lane(slice % NUM_PORTS, addrs[slice][lane % ADDRESSES], 0);
+    idle(250);
+    core_reset(CORE_RESET_EDGES, 0);
+    idle(12);
+
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      foreach (addrs[slice][index])
+        addrs[slice][index] = fresh_addr(slice);
+    for (int lane = 0; lane < QUEUE_DEPTH; lane++)
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        push_lane(slice % NUM_PORTS, addrs[slice][lane % ADDRESSES], 0);
+    idle(600);
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      read_register(counter_addr(slice, 0), data, resp, done);
+      if (!done || resp != OKAY || data != QUEUE_DEPTH)
+        fail($sformatf("slice %0d took %0d lanes after a core reset (response %b), expected %0d", slice, data, resp, QUEUE_DEPTH));
+    end
+    expect_counter_above(0, 7, 0);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      nack_pct[slice] = 0;
+    wait_answered(6000);
+    latency_min = 1;
+    latency_max = BANK_ROUND_TRIP;
   endtask
 
   // full table, then full retry queue
@@ -886,6 +1149,12 @@ module cas_tb;
     wait_answered(4000);
     drain();
     read_counters(FULL_SLICE);
+
+    queue_after_reset();
+    drain();
+    idle(QUIET_CYCLES + 10);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      read_counters(slice);
   endtask
 
   // a bank that keeps its credits
