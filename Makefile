@@ -18,12 +18,13 @@ all: place
 SIGNOFF ?= signoff
 CI_DIR = $(BUILD)/ci
 CI_FUNCTION ?= lock,design,bench
+CI_TOP_FUNCTION ?= lock,design,bench,coverage,mutants
 
 ci:
 	mkdir -p $(CI_DIR)
 	$(MAKE) grade check-grade-fault
 	$(SIGNOFF) run signoff/cas_slice.toml --only $(CI_FUNCTION) --out $(CI_DIR)/slice_function
-	$(SIGNOFF) run signoff/cas_sequencer.toml --only $(CI_FUNCTION) --out $(CI_DIR)/top_function
+	$(SIGNOFF) run signoff/cas_sequencer.toml --only $(CI_TOP_FUNCTION) --out $(CI_DIR)/top_function
 	$(MAKE) check-stage check-stage-fault
 	$(MAKE) place equivalence check-floorplan check-floorplan-fault
 	$(SIGNOFF) run signoff/cas_slice.toml --early $(BUILD)/cas_slice/placed.def --out $(CI_DIR)/slice_early
