@@ -92,6 +92,7 @@ module cas_slice
   logic              room_sure;
   logic [QIDX_W-1:0] lane_index;
   logic              table_full;
+  logic              table_active;
   logic              queue_full;
 
   // links
@@ -134,6 +135,7 @@ module cas_slice
   logic [PORT_W-1:0]      issue_port;
   logic                   retry_now;
   logic                   credit_wait;
+  logic                   issue_pending;
   logic                   issue_valid;
   logic [ADDR_W-1:0]      issue_addr;
   logic [DATA_W-1:0]      issue_compare;
@@ -225,6 +227,7 @@ module cas_slice
     .response_tag     (response_tag),
     .fresh_hold       (fresh_hold),
     .issue_entry      (issue_entry),
+    .issue_pending    (issue_pending),
     .slot_ok          (slot_ok),
     .pick_valid       (pick_valid),
     .pick_entry       (pick_entry),
@@ -232,7 +235,8 @@ module cas_slice
     .pick_port        (pick_port),
     .pick_aged        (pick_aged),
     .pick_retried     (pick_retried),
-    .table_full       (table_full)
+    .table_full       (table_full),
+    .table_active     (table_active)
   );
 
   retry_queue u_queue (
@@ -259,7 +263,8 @@ module cas_slice
     .link_read_data   (link_read_data),
     .release_valid    (retire_valid),
     .release_index    (retire_index),
-    .queue_full       (queue_full)
+    .queue_full       (queue_full),
+    .table_active     (table_active)
   );
 
   issue_arbiter #(
@@ -290,11 +295,13 @@ module cas_slice
     .issue_port    (issue_port),
     .retry_now     (retry_now),
     .credit_wait   (credit_wait),
+    .issue_pending (issue_pending),
     .issue_valid   (issue_valid),
     .issue_addr    (issue_addr),
     .issue_compare (issue_compare),
     .issue_swap    (issue_swap),
-    .issue_id      (issue_id)
+    .issue_id      (issue_id),
+    .table_active  (table_active)
   );
 
   bank_channel u_bank (
@@ -332,6 +339,7 @@ module cas_slice
     .test_enable   (scan_en),
     .issue_now     (issue_now),
     .issue_port    (issue_port),
+    .issue_pending (issue_pending),
     .slot_ok       (slot_ok),
     .retire_valid  (retire_valid),
     .nack_valid    (nack_valid),

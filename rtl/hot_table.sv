@@ -46,6 +46,7 @@ module hot_table
 
   input  logic [TABLE_DEPTH-1:0]   fresh_hold,
   input  logic [TABLE_DEPTH-1:0]   issue_entry,
+  input  logic                     issue_pending,
   input  logic [NUM_PORTS-1:0]     slot_ok,
 
   output logic                     pick_valid,
@@ -55,7 +56,8 @@ module hot_table
   output logic                     pick_aged,
   output logic                     pick_retried,
 
-  output logic                     table_full
+  output logic                     table_full,
+  output logic                     table_active
 );
 
   localparam int PAIRS = TABLE_DEPTH * (TABLE_DEPTH - 1) / 2;
@@ -154,6 +156,7 @@ module hot_table
   logic [QIDX_W-1:0]      lowest_index;
 
   // gated clocks
+  logic table_clk;
   logic lane_data_clk;
   logic lane_control_clk;
   logic last_clk;
@@ -162,6 +165,20 @@ module hot_table
   logic order_clk;
   logic now_clk;
   logic busy;
+
+  // table group gate
+  // the gates below take their clock from this one, so the tree to them stops while the table is empty.
+  // its enable covers every enable below it, mostly from registers: an issue needs a lane held in the
+  // arbiter, a promote or retire a bank response, and every other event a lane or a valid entry.
+  assign table_active = ~rst_n | in_valid | lane_valid | rsp_valid | issue_pending | ~spare_found
+                      | (|entry_valid) | (|successor_valid) | (|backoff_busy) | (|refill) | (|settle);
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_active),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
 
   // address compare, one cycle ahead of the table cycle
   for (genvar entry = 0; entry < TABLE_DEPTH; entry++) begin : g_compare
@@ -172,7 +189,7 @@ module hot_table
 
   // lane register
   clock_gate u_lane_data_gate (
-    .clk         (clk),
+    .clk         (table_clk),
     .enable      (in_valid),
     .test_enable (test_enable),
     .gated_clk   (lane_data_clk)
@@ -189,7 +206,7 @@ module hot_table
   end
 
   clock_gate u_lane_control_gate (
-    .clk         (clk),
+    .clk         (table_clk),
     .enable      (~rst_n | in_valid | lane_valid),
     .test_enable (test_enable),
     .gated_clk   (lane_control_clk)
@@ -223,7 +240,7 @@ module hot_table
   assign room_sure = spare_found & |(~entry_valid & ~spare_entry);
 
   clock_gate u_last_gate (
-    .clk         (clk),
+    .clk         (table_clk),
     .enable      (lane_taken),
     .test_enable (test_enable),
     .gated_clk   (last_clk)
@@ -332,7 +349,7 @@ module hot_table
 
     // address
     clock_gate u_addr_gate (
-      .clk         (clk),
+      .clk         (table_clk),
       .enable      (alloc_vector[entry]),
       .test_enable (test_enable),
       .gated_clk   (addr_clk)
@@ -344,7 +361,7 @@ module hot_table
 
     // head
     clock_gate u_head_gate (
-      .clk         (clk),
+      .clk         (table_clk),
       .enable      (head_from_lane[entry] | promote[entry]),
       .test_enable (test_enable),
       .gated_clk   (head_clk)
@@ -366,7 +383,7 @@ module hot_table
 
     // successor
     clock_gate u_successor_gate (
-      .clk         (clk),
+      .clk         (table_clk),
       .enable      (link_successor[entry] | refill[entry]),
       .test_enable (test_enable),
       .gated_clk   (successor_clk)
@@ -388,7 +405,7 @@ module hot_table
 
     // tail
     clock_gate u_tail_gate (
-      .clk         (clk),
+      .clk         (table_clk),
       .enable      (head_from_lane[entry] | hit_vector[entry]),
       .test_enable (test_enable),
       .gated_clk   (tail_clk)
@@ -403,7 +420,7 @@ module hot_table
                         | hit_vector[entry] | refill[entry] | backoff_busy[entry] | age_event;
 
     clock_gate u_state_gate (
-      .clk         (clk),
+      .clk         (table_clk),
       .enable      (state_enable),
       .test_enable (test_enable),
       .gated_clk   (state_clk)
@@ -516,7 +533,7 @@ module hot_table
   // spare entry
   // the next free entry is chosen a cycle ahead, so allocation needs no search in the table cycle.
   clock_gate u_spare_gate (
-    .clk         (clk),
+    .clk         (table_clk),
     .enable      (~rst_n | lane_alloc | ~|spare_entry),
     .test_enable (test_enable),
     .gated_clk   (spare_clk)
@@ -532,7 +549,7 @@ module hot_table
 
   // promotion and refill steps
   clock_gate u_control_gate (
-    .clk         (clk),
+    .clk         (table_clk),
     .enable      (~rst_n | (|promote) | (|settle) | (|refill)),
     .test_enable (test_enable),
     .gated_clk   (control_clk)
@@ -552,7 +569,7 @@ module hot_table
   assign busy = in_valid | lane_valid | (|entry_valid);
 
   clock_gate u_now_gate (
-    .clk         (clk),
+    .clk         (table_clk),
     .enable      (~rst_n | busy),
     .test_enable (test_enable),
     .gated_clk   (now_clk)
@@ -588,7 +605,7 @@ module hot_table
   end
 
   clock_gate u_order_gate (
-    .clk         (clk),
+    .clk         (table_clk),
     .enable      (lane_valid | (|settle)),
     .test_enable (test_enable),
     .gated_clk   (order_clk)

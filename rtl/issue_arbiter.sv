@@ -32,12 +32,15 @@ module issue_arbiter
   output logic [PORT_W-1:0]      issue_port,
   output logic                   retry_now,
   output logic                   credit_wait,
+  output logic                   issue_pending,
 
   output logic                   issue_valid,
   output logic [ADDR_W-1:0]      issue_addr,
   output logic [DATA_W-1:0]      issue_compare,
   output logic [DATA_W-1:0]      issue_swap,
-  output logic [ID_W-1:0]        issue_id
+  output logic [ID_W-1:0]        issue_id,
+
+  input  logic                   table_active
 );
 
   // fresh lane, one cycle after its table cycle
@@ -61,15 +64,25 @@ module issue_arbiter
   logic                   fresh_issue;
   logic [ID_W-1:0]        issue_id_next;
 
+  logic arbiter_clk;
   logic held_data_clk;
   logic held_control_clk;
   logic candidate_clk;
   logic issue_data_clk;
   logic issue_control_clk;
 
+  // arbiter group gate
+  // a fresh lane or a pick needs the table's group enable, and the rest comes from the lanes held here.
+  clock_gate u_arbiter_gate (
+    .clk         (clk),
+    .enable      (~rst_n | table_active | issue_pending | issue_valid),
+    .test_enable (test_enable),
+    .gated_clk   (arbiter_clk)
+  );
+
   // fresh lane
   clock_gate u_held_data_gate (
-    .clk         (clk),
+    .clk         (arbiter_clk),
     .enable      (fresh_valid),
     .test_enable (test_enable),
     .gated_clk   (held_data_clk)
@@ -84,7 +97,7 @@ module issue_arbiter
   end
 
   clock_gate u_held_control_gate (
-    .clk         (clk),
+    .clk         (arbiter_clk),
     .enable      (~rst_n | fresh_valid | held_valid),
     .test_enable (test_enable),
     .gated_clk   (held_control_clk)
@@ -102,7 +115,7 @@ module issue_arbiter
 
   // retry candidate
   clock_gate u_candidate_gate (
-    .clk         (clk),
+    .clk         (arbiter_clk),
     .enable      (~rst_n | pick_valid | candidate_valid),
     .test_enable (test_enable),
     .gated_clk   (candidate_clk)
@@ -136,6 +149,7 @@ module issue_arbiter
   assign issue_port = retry_issue ? candidate_port : held_port;
   assign retry_now = retry_issue & candidate_retried;
   assign credit_wait = (held_valid | candidate_valid) & ~credit_ok;
+  assign issue_pending = held_valid | candidate_valid;
 
   always_comb begin
     issue_id_next = '0;
@@ -146,7 +160,7 @@ module issue_arbiter
 
   // issue register
   clock_gate u_issue_data_gate (
-    .clk         (clk),
+    .clk         (arbiter_clk),
     .enable      (issue_now),
     .test_enable (test_enable),
     .gated_clk   (issue_data_clk)
@@ -166,7 +180,7 @@ module issue_arbiter
   end
 
   clock_gate u_issue_control_gate (
-    .clk         (clk),
+    .clk         (arbiter_clk),
     .enable      (~rst_n | issue_now | issue_valid),
     .test_enable (test_enable),
     .gated_clk   (issue_control_clk)

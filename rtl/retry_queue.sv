@@ -28,7 +28,9 @@ module retry_queue
 
   input  logic              release_valid,
   input  logic [QIDX_W-1:0] release_index,
-  output logic              queue_full
+  output logic              queue_full,
+
+  input  logic              table_active
 );
 
   logic [QUEUE_DEPTH-1:0] free_map;
@@ -39,6 +41,17 @@ module retry_queue
   logic [QUEUE_DEPTH-1:0] release_vector;
   logic [DATA_W-1:0]      info_read_data;
   logic                   free_clk;
+  logic                   queue_clk;
+
+  // queue group gate
+  // the free map and the macro gates take their clock from this one. the table's own group enable covers
+  // every lane, pick, link access and release that reaches the queue, so only the spare refill is added.
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (~rst_n | table_active | ~spare_valid),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
 
   // free map and spare index
   // a free index is taken out of the map one cycle before a lane needs it, so the table cycle uses a
@@ -62,7 +75,7 @@ module retry_queue
   assign queue_full = ~spare_valid & ~|free_map;
 
   clock_gate u_free_gate (
-    .clk         (clk),
+    .clk         (queue_clk),
     .enable      (~rst_n | spare_take | release_valid),
     .test_enable (test_enable),
     .gated_clk   (free_clk)
@@ -90,7 +103,7 @@ module retry_queue
 
   // macro A: address, tag and port
   sram_128x64_2p u_info (
-    .clk           (clk),
+    .clk           (queue_clk),
     .test_enable   (test_enable),
     .read_enable   (pick_valid),
     .read_address  (pick_index),
@@ -104,7 +117,7 @@ module retry_queue
 
   // macro B: compare value
   sram_128x64_2p u_compare (
-    .clk           (clk),
+    .clk           (queue_clk),
     .test_enable   (test_enable),
     .read_enable   (pick_valid),
     .read_address  (pick_index),
@@ -116,7 +129,7 @@ module retry_queue
 
   // macro C: swap value
   sram_128x64_2p u_swap (
-    .clk           (clk),
+    .clk           (queue_clk),
     .test_enable   (test_enable),
     .read_enable   (pick_valid),
     .read_address  (pick_index),
@@ -128,7 +141,7 @@ module retry_queue
 
   // macro D: link to the next lane of a chain
   sram_128x64_2p u_link (
-    .clk           (clk),
+    .clk           (queue_clk),
     .test_enable   (test_enable),
     .read_enable   (link_read),
     .read_address  (link_read_index),

@@ -7,6 +7,7 @@ module slice_egress
 
   input  logic                 issue_now,
   input  logic [PORT_W-1:0]    issue_port,
+  input  logic                 issue_pending,
   output logic [NUM_PORTS-1:0] slot_ok,
 
   input  logic                 retire_valid,
@@ -64,6 +65,8 @@ module slice_egress
   logic [DATA_W-1:0]       next_data;
   logic [TAG_W-1:0]        next_tag;
 
+  logic egress_active;
+  logic egress_clk;
   logic slot_state_clk;
   logic count_clk;
   logic handshake_clk;
@@ -91,6 +94,19 @@ module slice_egress
     end
   endfunction
 
+  // egress group gate
+  // the gates below take their clock from this one, but for the handshake. its enable covers theirs from
+  // registers: an issue needs a lane held in the arbiter, a store or a nack a bank response, and an offer a
+  // stored response.
+  assign egress_active = ~rst_n | issue_pending | retire_valid | nack_valid | taken | rsp_valid | (|slot_valid);
+
+  clock_gate u_egress_gate (
+    .clk         (clk),
+    .enable      (egress_active),
+    .test_enable (test_enable),
+    .gated_clk   (egress_clk)
+  );
+
   // storage
   // a response takes the lowest free slot. there is always one, because the issue reserved it.
   assign write_slot = lowest_one(~slot_valid);
@@ -102,7 +118,7 @@ module slice_egress
     logic [PORT_W-1:0] port_q;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (egress_clk),
       .enable      (retire_valid & write_slot[slot]),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
@@ -120,7 +136,7 @@ module slice_egress
   end
 
   clock_gate u_slot_state_gate (
-    .clk         (clk),
+    .clk         (egress_clk),
     .enable      (~rst_n | retire_valid | taken),
     .test_enable (test_enable),
     .gated_clk   (slot_state_clk)
@@ -146,7 +162,7 @@ module slice_egress
   end
 
   clock_gate u_count_gate (
-    .clk         (clk),
+    .clk         (egress_clk),
     .enable      (~rst_n | issue_now | taken | nack_valid),
     .test_enable (test_enable),
     .gated_clk   (count_clk)
@@ -169,6 +185,8 @@ module slice_egress
   // handshake
   // rsp_ready only sets this register. the slot it took is removed one edge later, and the offer made
   // meanwhile never repeats the slot on offer.
+  // this gate stays on the core clock. the rsp_ready paths have little room either way, and a second
+  // gate in the clock path of their register widens the derated clock window at both ends.
   clock_gate u_handshake_gate (
     .clk         (clk),
     .enable      (~rst_n | rsp_valid | taken),
@@ -224,7 +242,7 @@ module slice_egress
 
   // offer register
   clock_gate u_offer_data_gate (
-    .clk         (clk),
+    .clk         (egress_clk),
     .enable      (next_found),
     .test_enable (test_enable),
     .gated_clk   (offer_data_clk)
@@ -236,7 +254,7 @@ module slice_egress
   end
 
   clock_gate u_offer_control_gate (
-    .clk         (clk),
+    .clk         (egress_clk),
     .enable      (~rst_n | next_found | rsp_valid),
     .test_enable (test_enable),
     .gated_clk   (offer_control_clk)

@@ -32,6 +32,7 @@ module slice_stats
   logic                   event_any;
   logic                   increment_any;
   logic                   event_clk;
+  logic                   counters_clk;
   logic                   here;
   logic                   chain_clk;
 
@@ -72,12 +73,20 @@ module slice_stats
     end
   end
 
+  // counter group gate
+  clock_gate u_counters_gate (
+    .clk         (clk),
+    .enable      (~rst_n | increment_any),
+    .test_enable (test_enable),
+    .gated_clk   (counters_clk)
+  );
+
   for (genvar index = 0; index < STAT_COUNTERS; index++) begin : g_counter
     logic                   counter_clk;
     logic [STAT_DATA_W-1:0] count_q;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (counters_clk),
       .enable      (~rst_n | (increment[index] != 2'd0)),
       .test_enable (test_enable),
       .gated_clk   (counter_clk)
