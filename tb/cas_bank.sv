@@ -130,9 +130,11 @@ module cas_bank
         rsp_data <= nack ? {$urandom, $urandom} : old_value;
       end else begin
         rsp_valid <= 0;
-        rsp_id <= ID_W'($urandom);
-        rsp_nack <= 1'($urandom);
-        rsp_data <= {$urandom, $urandom};
+        if (!quiet_payload) begin
+          rsp_id <= ID_W'($urandom);
+          rsp_nack <= 1'($urandom);
+          rsp_data <= {$urandom, $urandom};
+        end
       end
 
       // the first 24 credits from the eighth edge after reset, then one a request

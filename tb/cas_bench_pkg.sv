@@ -54,6 +54,9 @@ package cas_bench_pkg;
 
   // expected register state
   bit ctrl_enable = 1;
+
+  // idle buses hold their payload while nothing is valid, as a parked cluster and bank do
+  bit quiet_payload = 0;
   longint ctrl_changed = -1000;
 
   // core reset edges, for the checks that span one

@@ -121,9 +121,15 @@ module cas_cluster
     cluster_busy[INDEX] = pending;
     req_valid <= pending;
     req_tag <= next_tag;
-    req_addr <= pending ? current.addr : ADDR_W'({$urandom, $urandom});
-    req_compare <= pending ? current.compare : {$urandom, $urandom};
-    req_swap <= pending ? current.swap : {$urandom, $urandom};
+    if (pending) begin
+      req_addr <= current.addr;
+      req_compare <= current.compare;
+      req_swap <= current.swap;
+    end else if (!quiet_payload) begin
+      req_addr <= ADDR_W'({$urandom, $urandom});
+      req_compare <= {$urandom, $urandom};
+      req_swap <= {$urandom, $urandom};
+    end
     rsp_ready <= $urandom_range(0, 99) < rsp_ready_pct[INDEX];
   end
 

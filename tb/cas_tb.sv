@@ -722,10 +722,12 @@ module cas_tb;
     latency_max = BANK_ROUND_TRIP;
 
     drain();
+    quiet_payload = 1;
     idle(50);
     idle_start = $realtime;
     idle(IDLE_WINDOW);
     idle_end = $realtime;
+    quiet_payload = 0;
 
     print_figure("port_accept_pct", 100.0 * real'(accepted) / real'(NUM_PORTS * ACCEPT_WINDOW));
     print_figure("slice_issue_pct", 100.0 * real'(issued) / real'(ISSUE_WINDOW));
