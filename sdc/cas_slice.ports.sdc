@@ -27,12 +27,12 @@ set_output_delay {*}$core -max 1000 $lanes_ready
 set_output_delay {*}$core -min 0 $lanes_ready
 
 # responses leave registers (212 ps). rsp_ready depends on rsp_valid and rsp_port through the top's return
-# arbiters, which get 788 ps there and back; inside the slice rsp_ready only sets a handshake register (212 ps),
+# arbiters, which get 738 ps there and back; inside the slice rsp_ready only sets a handshake register (262 ps),
 # so the loop closes in 1212 ps.
 set responses [get_ports {rsp_valid rsp_data* rsp_tag* rsp_port*}]
 set_output_delay {*}$core -max 1000 $responses
 set_output_delay {*}$core -min 0 $responses
-set_input_delay {*}$core -max 1000 [get_ports rsp_ready*]
+set_input_delay {*}$core -max 950 [get_ports rsp_ready*]
 set_input_delay {*}$core -min 0 [get_ports rsp_ready*]
 
 # settings and the pipelined reset go from a band register to a register at the pin (312 ps in the slice).

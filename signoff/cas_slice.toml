@@ -34,7 +34,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "rsp*"
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 0.95]
 output_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
