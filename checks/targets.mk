@@ -1,8 +1,6 @@
 .PHONY: checks-targets check-scan check-scan-fault check-reset-x check-reset-x-fault check-slvt check-utilization \
         check-channels check-derates check-idle-power
 
-include tools/checks.mk
-
 CHECKS_DIR = $(BUILD)/checks
 CELL_MODEL_DIR = $(CHECKS_DIR)/cells
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -149,7 +147,7 @@ POWER_VCD ?= $(B)/workload.vcd
 POWER_LOG ?= $(B)/workload.log
 POWER_SCOPE ?= $(if $(BLOCKS),cas_tb/dut,cas_tb/dut/u_slice0)
 figure = $$(awk -v name=$(1) '$$1 == "FIGURE" && $$2 == name {print $$3}' $(POWER_LOG))
-level-check-idle-power: | $(CHECK_LEVEL_DIR)
+level-check-idle-power: $(POWER_VCD) $(POWER_LOG) | $(CHECK_LEVEL_DIR)
 	$(call have_inputs,$(POWER_VCD) $(POWER_LOG) $(LAYOUT_DEF) $(LAYOUT_SPEF))
 	mkdir -p $(CHECK_LEVEL_DIR)/power
 	for window in full idle; do \
@@ -160,3 +158,6 @@ level-check-idle-power: | $(CHECK_LEVEL_DIR)
 	DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) WINDOW_DIR=$(CHECK_LEVEL_DIR)/power VCD_SCOPE=$(POWER_SCOPE) IDLE_LIMIT=$(IDLE_LIMIT) \
 	    $(call check_openroad,checks/idle_power.tcl,$(CHECK_LEVEL_DIR)/idle_power.log)
 endif
+
+# the simulator's rules come last, since they take the level's netlist and cell models from above
+include tools/checks.mk
