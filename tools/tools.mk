@@ -19,12 +19,13 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 eq_dir = $(realpath $(LEVEL_DIR))/eqcheck
-eq_libs = $(subst $(space),$(comma)$(space),$(strip $(LIB_FILES) $(MACRO_LIB_FILES)))
+eq_libs = $(subst $(space),$(comma)$(space),$(strip $(abspath $(LIB_FILES) $(MACRO_LIB_FILES))))
 define equivalence
 rm -rf $(eq_dir) && mkdir -p $(eq_dir)/in
 $(GATESYN) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES) $(MACRO_LIB_FILES)) --remove-port scan_out \
     -o $(eq_dir)/in/ref.v $$(cat $(RTL_LIST)) > $(eq_dir)/ref.log 2>&1 || { tail -20 $(eq_dir)/ref.log; exit 1; }
-sed -e '/^module/,/);/s/ scan_out,//' -e 's/^\( *\)output \(\[[0-9]*:0\]\) scan_out;/\1wire \2 scan_out;/' $(1) > $(eq_dir)/in/net.v
+perl -0pe 's/,\s*scan_out\s*\);/);/; s/(\s)scan_out,\s*/$$1/' $(1) | \
+    sed -e 's/^\( *\)output \(\[[0-9]*:0\]\) scan_out;/\1wire \2 scan_out;/' > $(eq_dir)/in/net.v
 cp -r $(SYNTH_STAGES) $(eq_dir)/in/stages
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
