@@ -1,23 +1,33 @@
 .PHONY: level-cts level-global-route level-route level-finish level-gds level-final-picture \
-        level-check-clock-layers level-check-clock-layers-fault level-equivalence-final
+        level-check-clock-layers level-check-clock-layers-fault level-equivalence-final level-flat-timing
 
 export FF_LIB_FILES
 FLOW_VARS += FF_LIB_FILES $(BACKEND_VARS)
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-$(eval $(call layout_stage_rule,7_cts,6_detail_place,flow/cts.tcl,6_detail_place.odb))
-$(eval $(call layout_stage_rule,8_global_route,7_cts,flow/global_route.tcl,7_cts.odb))
-$(eval $(call layout_stage_rule,9_route,8_global_route,flow/route.tcl,8_global_route.odb))
-$(eval $(call layout_stage_rule,10_finish,9_route,flow/finish.tcl,9_route.odb))
+# stage scripts; a level may bring its own for a stage
+CTS_TCL ?= flow/cts.tcl
+GLOBAL_ROUTE_TCL ?= flow/global_route.tcl
+ROUTE_TCL ?= flow/route.tcl
+FINISH_TCL ?= flow/finish.tcl
+BACKEND_SOURCES = flow/corners.tcl $(FF_MACRO_LIB_FILES)
 
-# final DEF and netlist come with the last checkpoint
-$(B)/final.def $(B)/final.v: $(B)/10_finish.odb
+$(eval $(call layout_stage_rule,7_cts,6_detail_place,$(CTS_TCL),6_detail_place.odb,$(BACKEND_SOURCES)))
+$(eval $(call layout_stage_rule,8_global_route,7_cts,$(GLOBAL_ROUTE_TCL),7_cts.odb,$(BACKEND_SOURCES)))
+$(eval $(call layout_stage_rule,9_route,8_global_route,$(ROUTE_TCL),8_global_route.odb,$(BACKEND_SOURCES)))
+$(eval $(call layout_stage_rule,10_finish,9_route,$(FINISH_TCL),9_route.odb,$(BACKEND_SOURCES)))
+
+# final DEF, netlist and parasitics come with the last checkpoint
+$(B)/final.def $(B)/final.v $(B)/final.spef: $(B)/10_finish.odb
 	@test -f $@
 
-# stream of the routed DEF with the cells' layouts
-$(B)/final.gds: $(B)/final.def flow/gds_merge.py
+# the level above takes its views from the routed checkpoint
+VIEW_STAGE = 10_finish
+
+# stream of the routed DEF with the cells' layouts; the reader takes relative paths from the DEF's folder
+$(B)/final.gds: $(B)/final.def flow/gds_merge.py $(GDS_FILES)
 	klayout -zz -r flow/gds_merge.py -rd design=$(B)/final.def -rd out=$(B)/final.tmp.gds -rd tech=$(KLAYOUT_TECH) \
-	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(GDS_FILES)" -rd empty="$(GDS_ALLOW_EMPTY)" \
+	    -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))" -rd cells="$(abspath $(GDS_FILES))" -rd empty="$(GDS_ALLOW_EMPTY)" \
 	    > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
 	mv -f $(B)/final.tmp.gds $@
 
@@ -51,3 +61,19 @@ level-check-clock-layers-fault: $(B)/final.def
 $(B)/equivalence_final.log: $(B)/final.v $(B)/synth.v
 	$(call equivalence,$(B)/final.v,$(realpath $(B))/equivalence_final.log)
 level-equivalence-final: $(B)/equivalence_final.log
+
+# Timing across the levels, each block instance with its own routed netlist and parasitics, one corner a
+# session; the run fails on a negative slack or on anything that it cannot read.
+ifdef BLOCKS
+FLAT_CORNERS ?= ss ff
+CLOCK_MATCH ?= 30
+FLAT_INPUTS = $(B)/final.v $(B)/final.spef $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.v $(BUILD)/$(block)/final.spef)
+$(B)/reports/flat_timing_%.rpt: $(FLAT_INPUTS) checks/flat_timing.tcl $(LEVEL_SDC) | $(B)/reports $(B)/logs
+	FLAT_CORNER=$* FLAT_REPORT=$@.tmp FLAT_BUILD=$(BUILD) FLAT_BLOCKS="$(BLOCKS)" CLOCK_MATCH=$(CLOCK_MATCH) \
+	    BLOCK_LIB_FILES="$(KIT_MACRO_LIB_FILES)" \
+	    LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
+	    $(call layout_stage,checks/flat_timing.tcl,$(B)/logs/flat_timing_$*.log)
+	mv -f $@.tmp $@
+level-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(B)/reports/flat_timing_$(corner).rpt)
+	@cat $^
+endif

@@ -37,7 +37,9 @@ export SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_SL
 # power grid: width, spacing, pitch and offset of the straps. The band and channels take the slice's M5/M6
 # straps, M7 straps join the slices' M6 pins, and VDD and VSS alternate evenly on M7 to M9.
 export PDN_M5_STRAPS = 0.12 0.072 2.16 1.5
-export PDN_M6_STRAPS = 0.288 0.096 4.32 1.504
+# The M6 pair is offset by half a micron against the slice's own, so that no strap grazes the slices'
+# north edge at 209.25 um: a VSS strap there was cut at the slice edges and its ends broke M6 spacing.
+export PDN_M6_STRAPS = 0.288 0.096 4.32 1.004
 export PDN_M7_STRAPS = 0.544 10.256 21.6 5.0
 export PDN_M8_STRAPS = 1.6 9.2 21.6 5.0
 export PDN_M9_STRAPS = 1.6 9.2 21.6 10.0
@@ -63,3 +65,41 @@ DETAIL_PLACE_TCL = flow/top_detail_place.tcl
 FLOW_VARS = DIE_AREA CORE_AREA BLOCK_ROW_ORIGIN BLOCK_CHANNEL PIN_GROUPS BLOCK_PIN_GROUPS OWN_SCAN_PINS SCAN_ENABLE_BUFFER \
             PDN_M5_STRAPS PDN_M6_STRAPS PDN_M7_STRAPS PDN_M8_STRAPS PDN_M9_STRAPS PLACE_DENSITY \
             SETUP_SLACK_MARGIN SCAN_CHAIN_COUNT SCAN_MAX_CHAIN_LENGTH
+
+# clock tree: an H-tree of own buffers over the band down to the eight slice pins, a delay chain at each
+# leaf in front of the band's sinks there, and trees built below the chains
+CTS_TCL = flow/top_cts.tcl
+GLOBAL_ROUTE_TCL = flow/top_global_route.tcl
+export H_TREE_BUFFER = BUFx16f_ASAP7_75t_R
+export H_TREE_ARM = 70
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export CLOCK_DELAY_STAGES = 4
+# Flat timing found the band's registers 30 to 35 ps earlier than the placement estimate at the clock tree
+# step had them, in two runs, so the band aims that much later than the slices.
+export CLOCK_ESTIMATE_OFFSET = 30
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+export CTS_TREE_BUFFER = BUFx12_ASAP7_75t_R
+export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_BUFFER_DISTANCE = 50
+export CTS_MAX_SKEW = 50
+export CTS_NDR = half
+export CLOCK_SLEW_LIMIT = 57
+export CLOCK_TRUNK_LAYERS = M5-M7
+# Setup repair on the global routes aims 20 ps past zero: the band's long lane nets into the slices missed
+# by up to 28 ps at sign-off after a repair that aimed at zero.
+export ROUTE_SETUP_MARGIN = 20
+# no hold margin at the top: each picosecond of it cost about a thousand buffers on the routes
+export HOLD_SLACK_MARGIN = 0
+
+BACKEND_VARS = H_TREE_BUFFER H_TREE_ARM CLOCK_DELAY_BUFFER CLOCK_DELAY_STAGES CLOCK_ESTIMATE_OFFSET CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_BUFFERS \
+               CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_MAX_SKEW CTS_NDR CLOCK_SLEW_LIMIT \
+               CLOCK_TRUNK_LAYERS ROUTE_SETUP_MARGIN HOLD_SLACK_MARGIN
+
+# finishing: fillers of each threshold flavour, the slices' own GDS, and the register file left empty in it
+export FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BUILD)/cas_slice/final.gds
+export GDS_ALLOW_EMPTY = fakeregfile_128x64
+
+BACKEND_VARS += FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY

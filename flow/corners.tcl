@@ -1,11 +1,17 @@
 set level_dir $::env(LEVEL_DIR)
 
-# setup at the slow corner, hold at both; the macro has only its typical view, which serves in both
+# setup at the slow corner, hold at both; the macro has only its typical view, which serves in both,
+# while a hardened block brings a view of each corner
 define_corners ss ff
 foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty -corner ss $lib
 }
-foreach lib [concat $::env(FF_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+if {[info exists ::env(FF_MACRO_LIB_FILES)]} {
+    set ff_macro_libs $::env(FF_MACRO_LIB_FILES)
+} else {
+    set ff_macro_libs $::env(MACRO_LIB_FILES)
+}
+foreach lib [concat $::env(FF_LIB_FILES) $ff_macro_libs] {
     read_liberty -corner ff $lib
 }
 

@@ -1,4 +1,5 @@
-.PHONY: floorplan place picture equivalence FORCE
+.PHONY: floorplan place picture equivalence route finish check-clock-layers check-clock-layers-fault \
+        equivalence-final flat-timing FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -23,8 +24,15 @@ equivalence: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-equivalence
 views: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-views
 floorplan-% place-% picture-% synth-% equivalence-% views-%: ; $(MAKE) --no-print-directory LEVEL=$* level-$(firstword $(subst -, ,$@))
 
-# the top takes the slice's abstract and timing views, which the slice's own run writes
-$(addsuffix -cas_sequencer,floorplan place picture synth equivalence): views-cas_slice
+# clock tree, routing and finishing
+route finish check-clock-layers check-clock-layers-fault equivalence-final: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-$@
+flat-timing: finish-cas_sequencer ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-flat-timing
+cts-% global-route-% route-% finish-% check-clock-layers-% check-clock-layers-fault-% equivalence-final-%: ; \
+    $(MAKE) --no-print-directory LEVEL=$* level-$(patsubst %-$*,%,$@)
+
+# the top takes the slice's abstract and timing views, which the slice's own run writes, and its GDS
+$(addsuffix -cas_sequencer,floorplan place picture synth equivalence cts global-route route finish): views-cas_slice
+finish-cas_sequencer: finish-cas_slice
 
 ifdef LEVEL
 include flow/$(LEVEL).mk
@@ -33,9 +41,11 @@ include flow/$(LEVEL).mk
 include $(BUILD)/grade/libs.mk
 
 # hardened blocks are read as their views at the slow corner
+KIT_MACRO_LIB_FILES := $(MACRO_LIB_FILES)
 ifdef BLOCKS
 BLOCK_VIEWS = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/$(block).lef $(BUILD)/$(block)/views/$(block).ss.lib)
 MACRO_LIB_FILES := $(filter %.lib,$(BLOCK_VIEWS))
+export FF_MACRO_LIB_FILES = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/$(block).ff.lib)
 endif
 
 B := $(BUILD)/$(LEVEL)
@@ -45,7 +55,8 @@ export RTL_LIST = $(B)/rtl.f
 export SYNTH_NETLIST = $(B)/synth.v
 export SYNTH_STAGES = $(B)/synth_stages
 export SYNTH_BLACKBOXES ?=
-STAGE_COMMON = flow/$(LEVEL).mk flow/flow.mk flow/open.tcl tools/tools.mk $(wildcard sdc/*.sdc)
+LEVEL_SDC = $(wildcard sdc/$(LEVEL).*.sdc) sdc/grade.sdc
+STAGE_COMMON = flow/$(LEVEL).mk flow/flow.mk flow/open.tcl tools/tools.mk $(LEVEL_SDC)
 LEVEL_VARS = SDC_FILE LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS SC_LEF ADDITIONAL_LEFS
 
 $(B) $(B)/logs $(B)/reports $(B)/views:
@@ -58,7 +69,7 @@ $(B)/rtl.f: FORCE | $(B)
 
 # synthesis
 $(B)/synth.sum: $(B)/rtl.f $(BLOCK_VIEWS) FORCE
-	@$(call content_sum,$(B)/rtl.f $$(cat $(B)/rtl.f) tools/synth.tcl tools/tools.mk $(wildcard sdc/*.sdc) $(BLOCK_VIEWS),$(LEVEL_VARS) DESIGN_NAME SYNTH_BLACKBOXES)
+	@$(call content_sum,$(B)/rtl.f $$(cat $(B)/rtl.f) tools/synth.tcl tools/tools.mk $(LEVEL_SDC) $(BLOCK_VIEWS),$(LEVEL_VARS) DESIGN_NAME SYNTH_BLACKBOXES)
 $(B)/synth.v: $(B)/synth.sum | $(B)/logs
 	$(call synthesize,$(B)/synth.v,$(B)/logs/synth)
 level-synth: $(B)/synth.v
@@ -71,10 +82,11 @@ GLOBAL_PLACE_TCL ?= flow/global_place.tcl
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 DETAIL_PLACE_TCL ?= flow/detail_place.tcl
 
-# layout stages, each from the checkpoint of the one before
+# layout stages, each from the checkpoint of the one before; a fifth argument lists the files that the
+# stage script sources
 define layout_stage_rule
 $(B)/$(1).sum: $(B)/$(2).sum FORCE
-	@$$(call content_sum,$(B)/$(2).sum $(3) $(STAGE_COMMON),$(LEVEL_VARS) $(FLOW_VARS))
+	@$$(call content_sum,$(B)/$(2).sum $(3) $(5) $(STAGE_COMMON),$(LEVEL_VARS) $(FLOW_VARS))
 $(B)/$(1).odb: $(B)/$(1).sum | $(B)/$(4) $(B)/logs $(B)/reports
 	$$(call layout_stage,$(3),$(B)/logs/$(1).log)
 endef

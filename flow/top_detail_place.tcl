@@ -4,6 +4,10 @@ load_stage 5_scan_stitch
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# A buffer at each output as well: sign-off wants one between a port and the logic or slice pin that
+# drives it, and repairs leave port buffers in place.
+buffer_ports -outputs
+
 # slew, capacitance and the scan enable tree
 repair_design
 detailed_placement

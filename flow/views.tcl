@@ -17,7 +17,8 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
     set ::clock_tree_built 1
     read_constraints
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    # without -for_timing the extracted wires never reach the timer
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 } else {
     estimate_parasitics -placement
 }

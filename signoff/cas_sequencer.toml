@@ -96,3 +96,36 @@ load_ff = 5
 what = "unread_input"
 names = ["axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
 reason = "every writable register field lies in the low byte"
+
+# feed points: the bump sites of the specification, each moved onto the nearest M9 strap of its net
+[power]
+sources.VDD = [
+    ["M9", 21.34, 20.0], ["M9", 21.34, 60.0], ["M9", 21.34, 100.0], ["M9", 21.34, 140.0], ["M9", 21.34, 180.0], ["M9", 21.34, 220.0], ["M9", 21.34, 260.0],
+    ["M9", 64.54, 20.0], ["M9", 64.54, 60.0], ["M9", 64.54, 100.0], ["M9", 64.54, 140.0], ["M9", 64.54, 180.0], ["M9", 64.54, 220.0], ["M9", 64.54, 260.0],
+    ["M9", 107.74, 20.0], ["M9", 107.74, 60.0], ["M9", 107.74, 100.0], ["M9", 107.74, 140.0], ["M9", 107.74, 180.0], ["M9", 107.74, 220.0], ["M9", 107.74, 260.0],
+    ["M9", 129.34, 20.0], ["M9", 129.34, 60.0], ["M9", 129.34, 100.0], ["M9", 129.34, 140.0], ["M9", 129.34, 180.0], ["M9", 129.34, 220.0], ["M9", 129.34, 260.0],
+    ["M9", 172.54, 20.0], ["M9", 172.54, 60.0], ["M9", 172.54, 100.0], ["M9", 172.54, 140.0], ["M9", 172.54, 180.0], ["M9", 172.54, 220.0], ["M9", 172.54, 260.0],
+    ["M9", 215.74, 20.0], ["M9", 215.74, 60.0], ["M9", 215.74, 100.0], ["M9", 215.74, 140.0], ["M9", 215.74, 180.0], ["M9", 215.74, 220.0], ["M9", 215.74, 260.0],
+    ["M9", 258.94, 20.0], ["M9", 258.94, 60.0], ["M9", 258.94, 100.0], ["M9", 258.94, 140.0], ["M9", 258.94, 180.0], ["M9", 258.94, 220.0], ["M9", 258.94, 260.0],
+    ["M9", 302.14, 20.0], ["M9", 302.14, 60.0], ["M9", 302.14, 100.0], ["M9", 302.14, 140.0], ["M9", 302.14, 180.0], ["M9", 302.14, 220.0], ["M9", 302.14, 260.0],
+    ["M9", 345.34, 20.0], ["M9", 345.34, 60.0], ["M9", 345.34, 100.0], ["M9", 345.34, 140.0], ["M9", 345.34, 180.0], ["M9", 345.34, 220.0], ["M9", 345.34, 260.0],
+    ["M9", 388.54, 20.0], ["M9", 388.54, 60.0], ["M9", 388.54, 100.0], ["M9", 388.54, 140.0], ["M9", 388.54, 180.0], ["M9", 388.54, 220.0], ["M9", 388.54, 260.0],
+    ["M9", 410.14, 20.0], ["M9", 410.14, 60.0], ["M9", 410.14, 100.0], ["M9", 410.14, 140.0], ["M9", 410.14, 180.0], ["M9", 410.14, 220.0], ["M9", 410.14, 260.0],
+    ["M9", 453.34, 20.0], ["M9", 453.34, 60.0], ["M9", 453.34, 100.0], ["M9", 453.34, 140.0], ["M9", 453.34, 180.0], ["M9", 453.34, 220.0], ["M9", 453.34, 260.0],
+    ["M9", 496.54, 20.0], ["M9", 496.54, 60.0], ["M9", 496.54, 100.0], ["M9", 496.54, 140.0], ["M9", 496.54, 180.0], ["M9", 496.54, 220.0], ["M9", 496.54, 260.0],
+]
+sources.VSS = [
+    ["M9", 32.14, 20.0], ["M9", 32.14, 60.0], ["M9", 32.14, 100.0], ["M9", 32.14, 140.0], ["M9", 32.14, 180.0], ["M9", 32.14, 220.0], ["M9", 32.14, 260.0],
+    ["M9", 75.34, 20.0], ["M9", 75.34, 60.0], ["M9", 75.34, 100.0], ["M9", 75.34, 140.0], ["M9", 75.34, 180.0], ["M9", 75.34, 220.0], ["M9", 75.34, 260.0],
+    ["M9", 118.54, 20.0], ["M9", 118.54, 60.0], ["M9", 118.54, 100.0], ["M9", 118.54, 140.0], ["M9", 118.54, 180.0], ["M9", 118.54, 220.0], ["M9", 118.54, 260.0],
+    ["M9", 161.74, 20.0], ["M9", 161.74, 60.0], ["M9", 161.74, 100.0], ["M9", 161.74, 140.0], ["M9", 161.74, 180.0], ["M9", 161.74, 220.0], ["M9", 161.74, 260.0],
+    ["M9", 204.94, 20.0], ["M9", 204.94, 60.0], ["M9", 204.94, 100.0], ["M9", 204.94, 140.0], ["M9", 204.94, 180.0], ["M9", 204.94, 220.0], ["M9", 204.94, 260.0],
+    ["M9", 248.14, 20.0], ["M9", 248.14, 60.0], ["M9", 248.14, 100.0], ["M9", 248.14, 140.0], ["M9", 248.14, 180.0], ["M9", 248.14, 220.0], ["M9", 248.14, 260.0],
+    ["M9", 269.74, 20.0], ["M9", 269.74, 60.0], ["M9", 269.74, 100.0], ["M9", 269.74, 140.0], ["M9", 269.74, 180.0], ["M9", 269.74, 220.0], ["M9", 269.74, 260.0],
+    ["M9", 312.94, 20.0], ["M9", 312.94, 60.0], ["M9", 312.94, 100.0], ["M9", 312.94, 140.0], ["M9", 312.94, 180.0], ["M9", 312.94, 220.0], ["M9", 312.94, 260.0],
+    ["M9", 356.14, 20.0], ["M9", 356.14, 60.0], ["M9", 356.14, 100.0], ["M9", 356.14, 140.0], ["M9", 356.14, 180.0], ["M9", 356.14, 220.0], ["M9", 356.14, 260.0],
+    ["M9", 399.34, 20.0], ["M9", 399.34, 60.0], ["M9", 399.34, 100.0], ["M9", 399.34, 140.0], ["M9", 399.34, 180.0], ["M9", 399.34, 220.0], ["M9", 399.34, 260.0],
+    ["M9", 442.54, 20.0], ["M9", 442.54, 60.0], ["M9", 442.54, 100.0], ["M9", 442.54, 140.0], ["M9", 442.54, 180.0], ["M9", 442.54, 220.0], ["M9", 442.54, 260.0],
+    ["M9", 485.74, 20.0], ["M9", 485.74, 60.0], ["M9", 485.74, 100.0], ["M9", 485.74, 140.0], ["M9", 485.74, 180.0], ["M9", 485.74, 220.0], ["M9", 485.74, 260.0],
+    ["M9", 507.34, 20.0], ["M9", 507.34, 60.0], ["M9", 507.34, 100.0], ["M9", 507.34, 140.0], ["M9", 507.34, 180.0], ["M9", 507.34, 220.0], ["M9", 507.34, 260.0],
+]
