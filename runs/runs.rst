@@ -1,0 +1,70 @@
+Runs
+====
+
+One row a deciding run. Timing is at SS with the grade's derates and
+uncertainty; hold is the worst of SS and FF where routed. Slack and overflow
+of placed runs are with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells / area
+   * - :doc:`001-trial-synthesis`
+     - slice
+     - 9193bb8
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 31,161 cells, 5,754 um2 (TABLE_DEPTH 32)
+   * - :doc:`002-slice-placed`
+     - slice
+     - c0b2dd4
+     - detailed placement
+     - +36.8
+     - 0
+     - n/a
+     - 0.0985 (placement)
+     - n/a
+     - 35,476 cells, 58.6% utilization
+   * - :doc:`003-top-placed`
+     - top
+     - e23276c
+     - detailed placement
+     - -147.4
+     - -2,984
+     - n/a
+     - 0.0994 (placement)
+     - n/a
+     - 39,500 own cells
+   * - :doc:`004-slice-signoff-first`
+     - slice
+     - 4e87505
+     - GDS, whole sign-off
+     - -3.4
+     - -3.4
+     - +8.1
+     - not recorded
+     - 0
+     - 44,206 cells, 64.9%
+   * - :doc:`005-slice-signoff`
+     - slice
+     - a6fbdb8
+     - GDS, whole sign-off
+     - -3.4
+     - -3.4
+     - +8.1
+     - not recorded
+     - 0
+     - 44,206 cells, 64.9%
