@@ -1419,10 +1419,10 @@ netlist and parasitics at SS and FF.
 Targets
 -------
 
-The result column names the run. "Slice sign-off" is the timing and layout
-sign-off run of the routed slice, "workload run" is the workload run of the
-testbench at commit decfae0 with seed 1, and "own checks" are the scripts
-of Verification on the routed slice and the placed top.
+The result column names the run. Runs 005 (slice, commit a6fbdb8) and 006
+(top, commit 612f432) are recorded in ``runs/``, "workload run" is the
+workload run of the testbench at commit ccbf4af with seed 1, and "own
+checks" are the scripts of Verification on those routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -1433,28 +1433,30 @@ of Verification on the routed slice and the placed top.
    * - ``core_clk``
      - 800 MHz at SS, 0.63 V, 100 C with the derates above, and hold at SS
        and FF
-     - slice sign-off: setup +27.2 ps at SS, hold +17.9 ps at SS and
-       +6.9 ps at FF. The top is not yet routed.
+     - slice sign-off (run 005): setup -3.4 ps at one endpoint at SS, hold
+       +16.3 ps at SS and +8.1 ps at FF. Top (run 006): setup -35.4 ps at
+       128 endpoints, hold +5.4 ps at FF. Both are misses.
    * - ``axil_clk``, ``scan_clk``
      - 400 MHz, 100 MHz
-     - slice sign-off: shift setup +7,081 ps at SS
+     - slice and top sign-off (runs 005, 006): no shift-mode miss
    * - SLVT share
      - at most 32% of cells
-     - own checks: 8.2% in the slice, 8.8% in the top with its slices
+     - own checks on the routed slice of run 005: 7.3%
    * - maximum transition
      - 100 ps on data, 60 ps on clocks
-     - slice sign-off: no violation
+     - slice sign-off (run 005): no violation. Top (run 006): 76 pins over
+       at SS, worst 142 ps, a miss
    * - clock trunks (nets above the leaf buffers)
      - M5 and M6 in the slices, M5 to M7 at the top
-     - slice: 223 trunk nets, none off M5 and M6. The top is not yet
-       routed.
+     - own checks on runs 005 and 006: no trunk net off its layers
    * - idle standard-cell power (clocks running, no CAS traffic)
      - at most 15% of full load
-     - own checks on the slice, first measurement: 22.3% (1.35 mW against
-       6.03 mW), a miss
+     - own checks on the routed slice of run 005: 13.5%. The top's own
+       cells were not measured
    * - static IR drop
      - 2% a rail, 0.5% in the slice and 1.5% at the top
-     - slice sign-off: 0.131%. The top is not yet routed.
+     - slice sign-off (run 005): 0.131%. Top (run 006): VDD 1.226%, VSS
+       1.599%, a miss
    * - ``port_accept_pct``, lanes accepted per port per cycle while every
        port offers a lane every cycle to uniformly random banks with
        distinct addresses
@@ -1476,5 +1478,6 @@ of Verification on the routed slice and the placed top.
      - own checks on the placed top: 6.048 um
    * - scan chain length
      - at most 700 flops
-     - own checks on the slice: 639 and 640. The top's six chains are not
-       yet stitched.
+     - own checks on the slice: 639 and 640; the top's six chains hold
+       563 flops each, and all 118 chains pass the scan shift simulation
+       of run 006

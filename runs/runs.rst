@@ -68,3 +68,13 @@ of placed runs are with ideal clocks.
      - not recorded
      - 0
      - 44,206 cells, 64.9%
+   * - :doc:`006-top-routed`
+     - top
+     - 612f432
+     - GDS, timing and layout sign-off
+     - -35.4
+     - -682
+     - +5.4
+     - not recorded
+     - 0 router violations; DRC not run
+     - 53,946 own cells, 76.5%
