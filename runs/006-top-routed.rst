@@ -39,9 +39,10 @@ judged it; the function checks of the top ran in CI and in the slice's run.
      - 1.599% on VSS against 1.5%
    * - power in the workload run (TT, slices included)
      - 150.4 mW
-   * - flat timing at SS (own script)
-     - setup -51.1 ps (TNS -5,217 ps), hold +4.9 ps; slice register
-       latency within -5.9 to +29.6 ps of the band's 797 ps
+   * - flat timing (own script)
+     - SS: setup -51.1 ps (TNS -5,217 ps), hold +4.9 ps; slice register
+       latency within -5.9 to +29.6 ps of the band's 797 ps. FF: setup
+       +225.5 ps, hold -18.6 ps (TNS -872 ps)
 
 Cause
 -----
