@@ -1451,8 +1451,8 @@ checks" are the scripts of Verification on those routed levels.
      - own checks on runs 005 and 006: no trunk net off its layers
    * - idle standard-cell power (clocks running, no CAS traffic)
      - at most 15% of full load
-     - own checks on the routed slice of run 005: 13.5%. The top's own
-       cells were not measured
+     - own checks on the routed slice of run 005: 13.5%, and on the top's
+       own cells of run 006: 14.9%
    * - static IR drop
      - 2% a rail, 0.5% in the slice and 1.5% at the top
      - slice sign-off (run 005): 0.131%. Top (run 006): VDD 1.226%, VSS
