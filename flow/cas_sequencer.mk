@@ -69,7 +69,6 @@ FLOW_VARS = DIE_AREA CORE_AREA BLOCK_ROW_ORIGIN BLOCK_CHANNEL PIN_GROUPS BLOCK_P
 # clock tree: an H-tree of own buffers over the band down to the eight slice pins, a delay chain at each
 # leaf in front of the band's sinks there, and trees built below the chains
 CTS_TCL = flow/top_cts.tcl
-GLOBAL_ROUTE_TCL = flow/top_global_route.tcl
 export H_TREE_BUFFER = BUFx16f_ASAP7_75t_R
 export H_TREE_ARM = 70
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
@@ -90,12 +89,15 @@ export CLOCK_TRUNK_LAYERS = M5-M7
 # Setup repair on the global routes aims 20 ps past zero: the band's long lane nets into the slices missed
 # by up to 28 ps at sign-off after a repair that aimed at zero.
 export ROUTE_SETUP_MARGIN = 20
+export GLOBAL_ROUTE_DESIGN_REPAIR = 0
+export PORT_BUFFERS_AFTER_REPAIR = 1
 # no hold margin at the top: each picosecond of it cost about a thousand buffers on the routes
 export HOLD_SLACK_MARGIN = 0
 
 BACKEND_VARS = H_TREE_BUFFER H_TREE_ARM CLOCK_DELAY_BUFFER CLOCK_DELAY_STAGES CLOCK_ESTIMATE_OFFSET CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_BUFFERS \
                CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_MAX_SKEW CTS_NDR CLOCK_SLEW_LIMIT \
-               CLOCK_TRUNK_LAYERS ROUTE_SETUP_MARGIN HOLD_SLACK_MARGIN
+               CLOCK_TRUNK_LAYERS ROUTE_SETUP_MARGIN HOLD_SLACK_MARGIN \
+               GLOBAL_ROUTE_DESIGN_REPAIR PORT_BUFFERS_AFTER_REPAIR
 
 # finishing: fillers of each threshold flavour, the slices' own GDS, and the register file left empty in it
 export FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

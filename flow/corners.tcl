@@ -1,5 +1,3 @@
-set level_dir $::env(LEVEL_DIR)
-
 # setup at the slow corner, hold at both; the macro has only its typical view, which serves in both,
 # while a hardened block brings a view of each corner
 define_corners ss ff
@@ -15,25 +13,8 @@ foreach lib [concat $::env(FF_LIB_FILES) $ff_macro_libs] {
     read_liberty -corner ff $lib
 }
 
-set ::scan_en_free 1
+source flow/stage.tcl
 set ::clock_tree_built 1
-
-proc read_constraints {} {
-    read_sdc $::env(SDC_FILE)
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_wire_rc -clock -layer M5
-    set_dont_use $::env(DONT_USE_CELLS)
-}
-
-proc load_stage {name} {
-    read_db $::level_dir/$name.odb
-    read_constraints
-}
-
-proc save_stage {name} {
-    write_db $::level_dir/$name.odb.tmp
-    file rename -force $::level_dir/$name.odb.tmp $::level_dir/$name.odb
-}
 
 # Trunk nets are the clock nets above the leaf buffers: no register or macro clock pin hangs on them.
 # They are kept to the trunk layers; the nets at the registers may use any clock layer.

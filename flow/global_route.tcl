@@ -18,9 +18,45 @@ for {set round 0} {$round < 3 && [strengthen_clock_drivers]} {incr round} {
     estimate_parasitics -global_routing
 }
 
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# The top leaves design repair out here: on the band's long lane nets and the nets over the slices it put
+# some 18,000 buffers and cost more setup than it mended.
+if {$::env(GLOBAL_ROUTE_DESIGN_REPAIR)} {
+    repair_design
+}
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Setup repair may take a port's buffer out on a critical path (the cluster rsp_ready inputs), while
+# sign-off wants a buffer at every port that switches: at the top such ports get one back.
+proc is_buffer {iterm} {
+    return [string match BUF* [[[$iterm getInst] getMaster] getName]]
+}
+if {$::env(PORT_BUFFERS_AFTER_REPAIR)} {
+    set block [ord::get_db_block]
+    set rebuffered 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "core_clk"} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set buffered [expr {[llength $iterms] == 1 && [is_buffer [lindex $iterms 0]]}]
+        } else {
+            set buffered 0
+            foreach iterm $iterms {
+                if {[$iterm isOutputSignal] && [is_buffer $iterm]} {
+                    set buffered [expr {[llength $iterms] == 1}]
+                }
+            }
+        }
+        if {!$buffered && [llength $iterms]} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_buffer_net
+            incr rebuffered
+        }
+    }
+    puts "ports buffered again: $rebuffered"
+}
 
 global_route -start_incremental
 detailed_placement
