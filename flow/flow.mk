@@ -56,7 +56,7 @@ export SYNTH_NETLIST = $(B)/synth.v
 export SYNTH_STAGES = $(B)/synth_stages
 export SYNTH_BLACKBOXES ?=
 LEVEL_SDC = $(wildcard sdc/$(LEVEL).*.sdc) sdc/grade.sdc
-STAGE_COMMON = flow/$(LEVEL).mk flow/flow.mk flow/open.tcl flow/stage.tcl tools/tools.mk $(LEVEL_SDC)
+STAGE_COMMON = flow/$(LEVEL).mk flow/flow.mk flow/open.tcl flow/stage.tcl flow/scan_chain.tcl tools/tools.mk $(LEVEL_SDC)
 LEVEL_VARS = SDC_FILE LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS SC_LEF ADDITIONAL_LEFS
 
 $(B) $(B)/logs $(B)/reports $(B)/views:

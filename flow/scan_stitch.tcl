@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/scan_chain.tcl
 load_stage 4_global_place
 
 set block [ord::get_db_block]
@@ -31,38 +32,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
                       [lsort -integer -decreasing -index 2 [lrange $column $half end]]]
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $scan_in connect $net
-    }
-    foreach entry $order {
-        set flop [lindex $entry 0]
-        [$flop findITerm SI] connect $net
-        set net [[$flop findITerm QN] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "[$flop getName]_scan_out"]
-            [$flop findITerm QN] connect $net
-        }
-        puts $listing "$chain [$flop getName]"
-    }
-
-    # the rtl ties scan_out low; the tie goes and the last flop drives the port
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set tie_net [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $net
-    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-        foreach iterm [$tie_net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[llength [$tie_net getITerms]] == 0} {
-            odb::dbNet_destroy $tie_net
-        }
-    }
+    stitch_chain $block $order $scan_in $scan_out $listing $chain
     puts "chain $chain: [llength $order] flops"
 }
 close $listing
