@@ -1,9 +1,12 @@
 First whole sign-off run of the slice
 =====================================
 
-The slice was rebuilt from a clean clone at commit 4e87505 (RTL freeze
+The slice was rebuilt from a clean checkout of commit 4e87505 (RTL freeze
 candidate ccbf4af with the unit-level clock gates, rsp_ready budget 950 ps)
-through routing, fill and GDS, and ``signoff run signoff/cas_slice.toml``
+through routing, fill and GDS. The checkout's build link, then tracked by
+mistake, pointed at the working build folder, so stages whose inputs had
+not changed were taken from it by their content hashes; synthesis and every
+later stage ran afresh because the RTL had changed. and ``signoff run signoff/cas_slice.toml``
 ran every check.
 
 ::

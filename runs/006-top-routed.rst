@@ -1,9 +1,11 @@
 Top routed with its own H-tree
 ==============================
 
-The top was rebuilt from a clean clone at commit 612f432 (RTL as frozen at
-ccbf4af) from synthesis through its clock tree, routing, fill and the GDS
-merged with the slice's, on the slice's views written from its routed
+The top was built from a clean checkout of commit 612f432 (RTL as frozen at
+ccbf4af) through its clock tree, routing, fill and the GDS merged with the
+slice's. Its build link pointed at the working build folder, so the stages
+up to the clock tree, whose inputs were unchanged, came from an earlier
+build by their content hashes, on the slice's views written from its routed
 checkpoint. ``signoff run signoff/cas_sequencer.toml --only timing,layout``
 judged it; the function checks of the top ran in CI and in the slice's run.
 

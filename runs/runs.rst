@@ -1,6 +1,10 @@
 Runs
 ====
 
+A build of both levels from an empty build folder at commit 68375b4 gave
+final DEFs and netlists byte for byte equal to those judged in runs 005 and
+006, so their figures hold for that commit.
+
 One row a deciding run. Timing is at SS with the grade's derates and
 uncertainty; hold is the worst of SS and FF where routed. Slack and overflow
 of placed runs are with ideal clocks.
