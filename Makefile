@@ -39,15 +39,25 @@ signoff:
 	$(SIGNOFF) run signoff/cas_sequencer.toml --out $(SIGNOFF_DIR)/cas_sequencer
 	$(MAKE) flat-timing check-clock-layers check-clock-layers-cas_sequencer checks-targets
 
-# hand-off views of both levels
+# hand-off of both levels: routed databases, GDS, views, netlists, parasitics, constraints, the grade set-up
+# and the clock-layer and idle-power reports
 HANDOFF_DIR = $(BUILD)/handoff
 handoff:
 	$(MAKE) finish-cas_slice finish-cas_sequencer
-	for level in cas_slice cas_sequencer; do \
-	    mkdir -p $(HANDOFF_DIR)/$$level && \
-	    cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $(HANDOFF_DIR)/$$level/ && \
-	    cp sdc/$$level.func.sdc sdc/$$level.shift.sdc sdc/$$level.ports.sdc sdc/grade.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
-	done
 	$(MAKE) views-cas_sequencer
-	cp $(BUILD)/cas_slice/views/* $(HANDOFF_DIR)/cas_slice/
-	cp $(BUILD)/cas_sequencer/views/* $(HANDOFF_DIR)/cas_sequencer/
+	$(MAKE) check-clock-layers check-clock-layers-cas_sequencer check-idle-power-cas_slice check-idle-power-cas_sequencer
+	rm -rf $(HANDOFF_DIR)
+	for level in cas_slice cas_sequencer; do \
+	    mkdir -p $(HANDOFF_DIR)/$$level/reports && \
+	    cp $(BUILD)/$$level/10_finish.odb $(HANDOFF_DIR)/$$level/$$level.odb && \
+	    for kind in gds v spef def; do cp $(BUILD)/$$level/final.$$kind $(HANDOFF_DIR)/$$level/$$level.$$kind || exit 1; done && \
+	    cp $(BUILD)/$$level/views/* $(HANDOFF_DIR)/$$level/ && \
+	    cp sdc/$$level.func.sdc sdc/$$level.shift.sdc sdc/$$level.ports.sdc sdc/grade.sdc $(HANDOFF_DIR)/$$level/ && \
+	    cp $(BUILD)/$$level/reports/clock_layers.txt $(HANDOFF_DIR)/$$level/reports/ && \
+	    cp $(BUILD)/checks/$$level/idle_power.log $(HANDOFF_DIR)/$$level/reports/ && \
+	    cp $(BUILD)/checks/$$level/power/full.power.rpt $(BUILD)/checks/$$level/power/idle.power.rpt $(HANDOFF_DIR)/$$level/reports/ \
+	    || exit 1; \
+	done
+	mkdir -p $(HANDOFF_DIR)/grade
+	cp flow/grade.tcl flow/grade.cfg $(GRADE_DIR)/grade.sdc $(GRADE_DIR)/libs.mk $(HANDOFF_DIR)/grade/
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
