@@ -1343,9 +1343,13 @@ NACKs by line, and runs these tests.
        returned 1 to 60 cycles after the request
    * - ``+test=rsp_stall``
      - one port never ready while the others load every slice, then random
-       readies on all ports, and the order in which a port returns the
+       readies on all ports, the order in which a port returns the
        responses that two slices offer in one cycle and a slice between
-       them offers in the next
+       them offers in the next, and in every slice a successor of the
+       stalled port promoted while that port holds its five places at the
+       top and its 16 slots in the slice, which must not reach the bank
+       until a response of that port leaves, while a younger head of
+       another port, NACKed once, retries at exactly R+5+b
    * - ``+test=axil``
      - reset values, whole and partial writes in every order of address
        and data, read-only and unmapped addresses, CTRL.enable under

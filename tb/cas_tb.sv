@@ -1428,6 +1428,103 @@ module cas_tb;
     drain();
 
     return_order();
+    promote_at_full_quota();
+  endtask
+
+  // In every slice a head H from port 0 is NACKed twice while a lane S of its address from port 1 waits behind
+  // it. With port 1's response port stalled, five lanes of port 1 fill its places at the top, and then 16 lanes
+  // in each slice take all of that port's egress slots there. When H
+  // retires, S becomes the head but must not reach the bank until port 1 has a slot again. A younger head of
+  // port 2, NACKed once meanwhile, must retry exactly b + 5 cycles after its NACK, not held behind S.
+  task automatic promote_at_full_quota();
+    localparam int HEAD_PORT = 0;
+    localparam int FULL_PORT = 1;
+    localparam int OTHER_PORT = 2;
+    localparam int PORT_SLOTS = 16;
+    localparam int TOP_PLACES = 5;
+    localparam int BASE = 100;
+    localparam int LATENCY = 4;
+    localparam int HEAD_NACKS = 2;
+    localparam int HEAD_RETIRED_BY = 400;
+    localparam int OTHER_RETRIED_BY = 250;
+    bit [ADDR_W-1:0] head_addr[NUM_SLICES];
+    bit [ADDR_W-1:0] other_addr[NUM_SLICES];
+    cas_lane head[NUM_SLICES];
+    cas_lane successor[NUM_SLICES];
+    cas_lane other[NUM_SLICES];
+    cas_lane fillers[NUM_SLICES][$];
+    int returned_before = port_returns[FULL_PORT];
+    longint start;
+
+    write_register(BACKOFF, BASE);
+    begin_probe(LATENCY);
+    rsp_ready_pct[FULL_PORT] = 0;
+
+    // heads, their successors, then the lanes that fill port 1's places at the top and its slots in the slices
+    start = cycle + 8;
+    for (int lane = 0; lane < TOP_PLACES; lane++)
+      push_lane(FULL_PORT, fresh_addr(NUM_SLICES - 1), start);
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      head_addr[slice] = fresh_addr(slice);
+      nack_left[head_addr[slice]] = HEAD_NACKS;
+      push_lane(HEAD_PORT, head_addr[slice], start, 0, 1);
+      push_lane(FULL_PORT, head_addr[slice], start + TOP_PLACES + 2, 0, 1);
+    end
+    for (int lane = 0; lane < PORT_SLOTS; lane++)
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        push_lane(FULL_PORT, fresh_addr(slice), start + 40, 0, 1);
+    idle(HEAD_RETIRED_BY);
+
+    foreach (probe_lanes[index]) begin
+      cas_lane lane = probe_lanes[index];
+      int slice = slice_of(lane.addr);
+      if (lane.addr != head_addr[slice])
+        fillers[slice].push_back(lane);
+      else if (lane.port == HEAD_PORT)
+        head[slice] = lane;
+      else
+        successor[slice] = lane;
+    end
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      if (head[slice] == null || successor[slice] == null || fillers[slice].size() != PORT_SLOTS) begin
+        fail($sformatf("full quota: slice %0d did not take its head, successor and %0d lanes of port %0d", slice, PORT_SLOTS, FULL_PORT));
+        continue;
+      end
+      if (!answered_at.exists(head[slice].serial) || head[slice].nacks != HEAD_NACKS)
+        fail($sformatf("full quota: %s was not answered after %0d NACKs within %0d cycles", head[slice].name(), HEAD_NACKS, HEAD_RETIRED_BY));
+      foreach (fillers[slice][index])
+        if (fillers[slice][index].first_issue < 0 || !answered_at.exists(head[slice].serial)
+            || fillers[slice][index].first_issue > answered_at[head[slice].serial])
+          fail($sformatf("full quota: %s did not reach the bank before the head of slice %0d retired", fillers[slice][index].name(), slice));
+    end
+
+    // a younger head of another port retries while the promoted successor waits for a slot
+    probe_lanes.delete();
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      other_addr[slice] = fresh_addr(slice);
+      nack_left[other_addr[slice]] = 1;
+      push_lane(OTHER_PORT, other_addr[slice], 0, 0, 1);
+    end
+    idle(OTHER_RETRIED_BY);
+    foreach (probe_lanes[index])
+      other[slice_of(probe_lanes[index].addr)] = probe_lanes[index];
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      if (other[slice] == null || other[slice].nacks != 1 || other[slice].last_issue != other[slice].last_nack + RETRY_SAMPLE + BASE)
+        fail($sformatf("full quota: the head of port %0d in slice %0d did not retry %0d cycles after its NACK while a promoted successor of port %0d waited",
+                       OTHER_PORT, slice, RETRY_SAMPLE + BASE, FULL_PORT));
+      if (successor[slice] != null && successor[slice].first_issue >= 0)
+        fail($sformatf("full quota: %s reached the bank at cycle %0d while port %0d held all its slots", successor[slice].name(),
+                       successor[slice].first_issue, FULL_PORT));
+    end
+
+    if (port_returns[FULL_PORT] != returned_before)
+      fail($sformatf("full quota: port %0d returned lanes while its ready was low", FULL_PORT));
+
+    // the port takes its responses again, and each successor follows once a slot is free
+    rsp_ready_pct[FULL_PORT] = 100;
+    wait_answered(2000);
+    write_register(BACKOFF, 8);
+    end_probe();
   endtask
 
   // A lone response from the slice below A sets the pointer of one port's return arbiter. Slices A and B then
