@@ -213,10 +213,13 @@ testbench at commit decfae0 with seed 1.
      - The lane's port, tag and age are stored beside its link, in D and in
        the successor field, and are loaded into the entry when the
        successor becomes the head.
-     - table pipeline Murphi model, and same-address lanes from different
-       ports in ``+test=same_address``
-     - model and run pass. No directed test yet holds the successor's port
-       at its limit of 16 egress slots when it becomes the head.
+     - table pipeline Murphi model, same-address lanes from different
+       ports in ``+test=same_address``, and in ``+test=rsp_stall`` a
+       successor promoted while its stalled port holds all its places
+     - model and runs pass. The ``+test=rsp_stall`` case failed on the RTL
+       of ccbf4af, because the top held three responses of the stalled
+       port where five are specified (Return path), and passes since the
+       return queue's room count was mended (run 011).
    * - 19
      - The pipelined core reset, ORed into every clock-gate enable, also
        opened the AXI clock gate. During a core reset ``axil_clk`` ran at

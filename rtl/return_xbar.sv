@@ -54,6 +54,7 @@ module return_xbar
   logic                          bypass;
   logic                          out_load;
   logic                          out_next;
+  logic                          out_space;
   logic                          out_clk;
 
   logic [DEPTH-1:0][RSP_W-1:0]   queue;
@@ -182,8 +183,10 @@ module return_xbar
     assign queue[slot] = entry;
   end
 
-  // Room assumes no drain in the next cycle, so two takes always fit.
-  assign space_next = (INDEX_W + 2)'(DEPTH) - (INDEX_W + 2)'(count_next) + (INDEX_W + 2)'(~out_next);
+  // Room assumes no drain in the next cycle, so two takes always fit. The free output register is a
+  // one-bit signal of its own, since a cast would widen out_next before inverting it.
+  assign out_space = ~out_next;
+  assign space_next = (INDEX_W + 2)'(DEPTH) - (INDEX_W + 2)'(count_next) + (INDEX_W + 2)'(out_space);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
