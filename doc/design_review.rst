@@ -169,9 +169,9 @@ testbench at commit decfae0 with seed 1.
      - Each slice pin is reached earlier by the slice's insertion delay less
        the band's, against a stated target.
      - flat timing across the hierarchy at SS and FF
-     - flat timing on run 008: the slice registers sit within -13.8 to
-       +12.9 ps of the band's mean latency at SS and +4.4 to +19.4 ps at
-       FF, setup passes by 14.8 ps at SS and hold by 6.6 ps at FF
+     - flat timing on run 011: the slice registers sit within -9.1 to
+       +1.3 ps of the band's mean latency at SS and +7.8 to +13.8 ps at
+       FF, setup passes by 22.4 ps at SS and hold by 4.4 ps at FF
    * - 15
      - The macro has only a typical Liberty view. The grade script's voltage
        and temperature check stopped on it, and its derate fell short of
@@ -202,7 +202,7 @@ testbench at commit decfae0 with seed 1.
        the top for its 3,378 flops.
      - scan chain check in CI, and the own scan trace and shift simulation
      - the slice's 14 chains of 639 and 640 flops pass, and all 118 chains
-       of the routed top of run 008 (the top's own six of 563 flops) pass
+       of the routed top of run 011 (the top's own six of 563 flops) pass
        the scan shift simulation.
    * - 18
      - Head H of port 0 retires, and its successor S of port 1 becomes the

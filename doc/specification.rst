@@ -1381,7 +1381,8 @@ readies follow the reset rules.
 
 At commit decfae0 all twelve runs pass, ``+test=random`` with seeds 1 to 5,
 and the runs cover every line (607 of 607) and every branch (189 of 189)
-of the RTL. The port rotation of the slice's egress (Slice units, Egress)
+of the RTL. At commit fec9d21 the twelve runs pass again with the same
+coverage, in run 011. The port rotation of the slice's egress (Slice units, Egress)
 is not checked, because the return crossbar's queues hide the slice's
 offers from the ports.
 
@@ -1439,10 +1440,11 @@ netlist and parasitics at SS and FF.
 Targets
 -------
 
-The result column names the run. Runs 007 (slice, commit badb63d) and 008
-(top, commit 305b793) are recorded in ``runs/``, "workload run" is the
-workload run of the testbench at commit ccbf4af with seed 1, and "own
-checks" are the scripts of Verification on those routed levels.
+The result column names the run. Runs 007 (slice, commit badb63d) and 011
+(top, commit fec9d21, on the slice of run 007) are recorded in ``runs/``,
+"workload run" is the workload run of the testbench at commit fec9d21 with
+seed 1, and "own checks" are the scripts of Verification on those routed
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -1454,30 +1456,30 @@ checks" are the scripts of Verification on those routed levels.
      - 800 MHz at SS, 0.63 V, 100 C with the derates above, and hold at SS
        and FF
      - slice sign-off (run 007): setup +10.9 ps at SS, hold +18.3 ps at SS
-       and +6.7 ps at FF. Top (run 008): setup +16.0 ps at SS, hold +8.4 ps
-       at FF. Flat timing on run 008: setup +14.8 ps at SS, hold +6.6 ps at
+       and +6.7 ps at FF. Top (run 011): setup +23.6 ps at SS, hold +5.4 ps
+       at FF. Flat timing on run 011: setup +22.4 ps at SS, hold +4.4 ps at
        FF.
    * - ``axil_clk``, ``scan_clk``
      - 400 MHz, 100 MHz
-     - slice and top sign-off (runs 007, 008): no shift-mode miss
+     - slice and top sign-off (runs 007, 011): no shift-mode miss
    * - SLVT share
      - at most 32% of cells
      - own checks on the routed slice of run 007: 5.8%, and on the top's
-       own cells of run 008: 8.3%
+       own cells of run 011: 8.3%
    * - maximum transition
      - 100 ps on data, 60 ps on clocks
-     - slice and top sign-off (runs 007, 008): no violation
+     - slice and top sign-off (runs 007, 011): no violation
    * - clock trunks (nets above the leaf buffers)
      - M5 and M6 in the slices, M5 to M7 at the top
-     - own checks on runs 007 and 008: no trunk net off its layers
+     - own checks on runs 007 and 011: no trunk net off its layers
    * - idle standard-cell power (clocks running, no CAS traffic)
      - at most 15% of full load
-     - own checks on the routed slice of run 007: 11.9%, and on the top's
-       own cells of run 008: 13.9%
+     - own checks on the routed slice of run 007 with the activity of run
+       011: 12.2%, and on the top's own cells of run 011: 14.1%
    * - static IR drop
      - 2% a rail, 0.5% in the slice and 1.5% at the top
-     - slice sign-off (run 007): 0.131%. Top (run 008): VDD 0.82%, VSS
-       0.916%
+     - slice sign-off (run 007): 0.131%. Top (run 011): VDD 0.813%, VSS
+       0.911%
    * - ``port_accept_pct``, lanes accepted per port per cycle while every
        port offers a lane every cycle to uniformly random banks with
        distinct addresses
@@ -1501,4 +1503,4 @@ checks" are the scripts of Verification on those routed levels.
      - at most 700 flops
      - own checks on the slice: 639 and 640; the top's six chains hold
        563 flops each, and all 118 chains pass the scan shift simulation
-       of run 008
+       of run 011

@@ -123,3 +123,13 @@ of placed runs are with ideal clocks.
      - not recorded
      - 0
      - as 007 and 008
+   * - :doc:`011-return-queue`
+     - top
+     - fec9d21
+     - GDS, whole sign-off of both levels, PASS
+     - +10.9 / +23.6
+     - 0
+     - +6.7 / +5.4
+     - not recorded
+     - 0
+     - slice as 007; 53,828 own cells, 76.5%

@@ -2,28 +2,28 @@ name,figure,value
 cas_sequencer,bench_fresh_latency_cycles,6
 cas_sequencer,bench_full_end_ns,2940.62
 cas_sequencer,bench_full_start_ns,440.62
-cas_sequencer,bench_idle_end_ns,7599.38
-cas_sequencer,bench_idle_start_ns,6349.38
+cas_sequencer,bench_idle_end_ns,7596.88
+cas_sequencer,bench_idle_start_ns,6346.88
 cas_sequencer,bench_port_accept_pct,98.36
 cas_sequencer,bench_slice_issue_mixed_pct,95.5
 cas_sequencer,bench_slice_issue_pct,100
-cas_sequencer,cell_area_um2,7055.76
+cas_sequencer,cell_area_um2,6687.58
 cas_sequencer,core_area_um2,138914
 cas_sequencer,die_area_um2,139769
 cas_sequencer,excepted_endpoints,0
 cas_sequencer,exceptions,2
-cas_sequencer,hold_slack_ns,0.008438
+cas_sequencer,hold_slack_ns,0.005404
 cas_sequencer,period_ns,1.25
-cas_sequencer,power_mw,149.5
-cas_sequencer,setup_slack_ns,0.016047
-cas_sequencer,synth_cells,20104
+cas_sequencer,power_mw,147.854
+cas_sequencer,setup_slack_ns,0.023574
+cas_sequencer,synth_cells,19957
 cas_sequencer,timed_endpoints,25664
-cas_sequencer,wire_length_um,861752
+cas_sequencer,wire_length_um,873748
 cas_slice,bench_fresh_latency_cycles,6
 cas_slice,bench_full_end_ns,2940.62
 cas_slice,bench_full_start_ns,440.62
-cas_slice,bench_idle_end_ns,7599.38
-cas_slice,bench_idle_start_ns,6349.38
+cas_slice,bench_idle_end_ns,7596.88
+cas_slice,bench_idle_start_ns,6346.88
 cas_slice,bench_port_accept_pct,98.36
 cas_slice,bench_slice_issue_mixed_pct,95.5
 cas_slice,bench_slice_issue_pct,100
