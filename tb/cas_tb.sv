@@ -1433,9 +1433,9 @@ module cas_tb;
 
   // In every slice a head H from port 0 is NACKed twice while a lane S of its address from port 1 waits behind
   // it. With port 1's response port stalled, five lanes of port 1 fill its places at the top, and then 16 lanes
-  // in each slice take all of that port's egress slots there. When H
-  // retires, S becomes the head but must not reach the bank until port 1 has a slot again. A younger head of
-  // port 2, NACKed once meanwhile, must retry exactly b + 5 cycles after its NACK, not held behind S.
+  // in each slice take all of that port's egress slots there. When H retires, S becomes the head but must not
+  // reach the bank until port 1 has a slot again. A younger head of port 2, NACKed once meanwhile, must retry
+  // exactly b + 5 cycles after its NACK, not held behind S.
   task automatic promote_at_full_quota();
     localparam int HEAD_PORT = 0;
     localparam int FULL_PORT = 1;
