@@ -133,3 +133,13 @@ of placed runs are with ideal clocks.
      - not recorded
      - 0
      - slice as 007; 53,828 own cells, 76.5%
+   * - :doc:`012-release`
+     - both
+     - 3eb02d1
+     - empty build to GDS, whole sign-off of both levels, PASS
+     - +10.9 / +23.6
+     - 0
+     - +6.7 / +5.4
+     - not recorded
+     - 0
+     - as 011
