@@ -1382,9 +1382,9 @@ readies follow the reset rules.
 At commit decfae0 all twelve runs pass, ``+test=random`` with seeds 1 to 5,
 and the runs cover every line (607 of 607) and every branch (189 of 189)
 of the RTL. At commit fec9d21 the twelve runs pass again with the same
-coverage, in run 011. The port rotation of the slice's egress (Slice units, Egress)
-is not checked, because the return crossbar's queues hide the slice's
-offers from the ports.
+coverage, in run 011. The port rotation of the slice's egress (Slice
+units, Egress) is not checked, because the return crossbar's queues hide
+the slice's offers from the ports.
 
 Each fault that the protocol models caught is a directed case of a run.
 The model cycles become offsets between one lane's table cycle and another
@@ -1484,7 +1484,7 @@ levels.
        port offers a lane every cycle to uniformly random banks with
        distinct addresses
      - at least 98%
-     - workload run: 98.36% (98.20% to 98.51% over seeds 1 to 8)
+     - workload run: 98.36% (98.22% to 98.66% over seeds 1 to 8)
    * - ``slice_issue_pct``, CAS issued per cycle by one slice that all four
        ports load with distinct addresses at the longest bank round trip
      - at least 99%

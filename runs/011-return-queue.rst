@@ -20,8 +20,10 @@ queue. The room count of ``return_xbar`` cast ``~out_next`` to four bits,
 and a size cast widens its operand before the inversion, so the free output
 register counted as 15 or 14 modulo 16 and every space figure came out two
 short. A stalled port held three responses at the top, where the Return
-path section of the specification states five. No response was lost,
-because the count never passed two.
+path section of the specification states five. The reference model saw no
+response lost in any run. By the same arithmetic the queue count cannot
+pass two, so it never reached the wrap of the space figure, and the traced
+run showed it stop at two.
 
 Commit fec9d21 makes the inverted flag a one-bit signal before the cast.
 The slice's RTL is unchanged, so only the top was rebuilt, on the slice of
