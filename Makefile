@@ -37,7 +37,8 @@ signoff:
 	$(MAKE) finish-cas_slice finish-cas_sequencer
 	$(SIGNOFF) run signoff/cas_slice.toml --out $(SIGNOFF_DIR)/cas_slice
 	$(SIGNOFF) run signoff/cas_sequencer.toml --out $(SIGNOFF_DIR)/cas_sequencer
-	$(MAKE) flat-timing check-clock-layers check-clock-layers-cas_sequencer checks-targets
+	$(MAKE) flat-timing flat-timing-fault check-clock-layers check-clock-layers-cas_sequencer check-clock-layers-fault
+	$(MAKE) checks-targets
 
 # hand-off of both levels: routed databases, GDS, views, netlists, parasitics, constraints, the grade set-up
 # and the clock-layer and idle-power reports

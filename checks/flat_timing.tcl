@@ -103,8 +103,9 @@ foreach inst $instances {
     }
 }
 
-report_checks -path_delay max -group_path_count 5 -digits 1 > $level_dir/reports/flat_setup_$corner.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $level_dir/reports/flat_hold_$corner.rpt
+set report_dir [file dirname $::env(FLAT_REPORT)]
+report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/flat_setup_$corner.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/flat_hold_$corner.rpt
 puts $report "result: [expr {[llength $failures] ? "FAIL ([join $failures {, }])" : "pass"}]"
 close $report
 if {[llength $failures]} {

@@ -1,5 +1,6 @@
 .PHONY: checks-targets check-scan check-scan-fault check-reset-x check-reset-x-fault check-slvt check-utilization \
-        check-channels check-derates check-idle-power
+        check-channels check-derates check-idle-power check-slvt-fault check-utilization-fault check-channels-fault \
+        check-derates-fault check-idle-power-fault
 
 CHECKS_DIR = $(BUILD)/checks
 CELL_MODEL_DIR = $(CHECKS_DIR)/cells
@@ -31,11 +32,15 @@ check-derates-%: ; $(MAKE) --no-print-directory LEVEL=$* level-check-derates
 check-idle-power-%: ; $(MAKE) --no-print-directory LEVEL=$* level-check-idle-power
 check-scan-fault check-utilization: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-$@
 check-channels: ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-$@
+check-slvt-fault check-utilization-fault check-derates-fault check-idle-power-fault: ; \
+    $(MAKE) --no-print-directory LEVEL=cas_slice level-$@
+check-channels-fault: ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-$@
 
 # every check at both levels; one that cannot run fails, and the others still run
 CHECK_TARGETS = check-scan-cas_slice check-scan-cas_sequencer check-scan-fault check-reset-x check-reset-x-fault \
                 check-slvt-cas_slice check-slvt-cas_sequencer check-utilization check-channels \
-                check-derates-cas_slice check-derates-cas_sequencer check-idle-power-cas_slice check-idle-power-cas_sequencer
+                check-derates-cas_slice check-derates-cas_sequencer check-idle-power-cas_slice check-idle-power-cas_sequencer \
+                check-slvt-fault check-utilization-fault check-channels-fault check-derates-fault check-idle-power-fault
 checks-targets:
 	@failed=0; passed=0; mkdir -p $(CHECKS_DIR); : > $(CHECKS_DIR)/summary.txt; \
 	for target in $(CHECK_TARGETS); do \
@@ -45,7 +50,8 @@ checks-targets:
 	        verdict=FAIL; failed=$$((failed + 1)); \
 	    fi; \
 	    echo "$$verdict $$target" >> $(CHECKS_DIR)/summary.txt; \
-	    grep -h '^TARGET' $(CHECKS_DIR)/$$target.log | sed 's/^/    /' >> $(CHECKS_DIR)/summary.txt; \
+	    case $$target in *-fault) indent="    bad input, must fail: " ;; *) indent="    " ;; esac; \
+	    grep -h '^TARGET' $(CHECKS_DIR)/$$target.log | sed "s/^/$$indent/" >> $(CHECKS_DIR)/summary.txt; \
 	done; \
 	cat $(CHECKS_DIR)/summary.txt; \
 	echo "checks-targets: $$passed passed, $$failed failed"; \
@@ -81,7 +87,9 @@ LAYOUT_SPEF = $(if $(wildcard $(B)/final.def),$(B)/final.spef)
 BLOCK_NETLISTS = $(foreach block,$(BLOCKS),$(firstword $(wildcard $(BUILD)/$(block)/final.v) $(BUILD)/$(block)/placed.v))
 LEVEL_INPUTS = $(LAYOUT_NETLIST) $(BLOCK_NETLISTS)
 
-$(CHECK_LEVEL_DIR):
+FAULT_DIR = $(CHECK_LEVEL_DIR)/faults
+
+$(CHECK_LEVEL_DIR) $(FAULT_DIR):
 	mkdir -p $@
 
 define have_inputs
@@ -126,11 +134,28 @@ level-check-slvt: | $(CHECK_LEVEL_DIR)
 	tclsh checks/vt_share.tcl -top $(DESIGN_NAME) -limit $(SLVT_LIMIT) $(LEVEL_INPUTS) > $(CHECK_LEVEL_DIR)/slvt.txt; \
 	    status=$$?; cat $(CHECK_LEVEL_DIR)/slvt.txt; exit $$status
 
+# the netlist with its regular cells renamed to SLVT must fail
+level-check-slvt-fault: | $(FAULT_DIR)
+	$(call have_inputs,$(LEVEL_INPUTS))
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(LAYOUT_NETLIST) > $(FAULT_DIR)/slvt.v
+	if tclsh checks/vt_share.tcl -top $(DESIGN_NAME) -limit $(SLVT_LIMIT) $(FAULT_DIR)/slvt.v $(BLOCK_NETLISTS) \
+	    > $(FAULT_DIR)/slvt.txt; then echo "SLVT check passed a netlist of SLVT cells"; exit 1; fi
+	grep '^TARGET slvt_share_pct .* FAIL$$' $(FAULT_DIR)/slvt.txt
+
 # utilization of the slice at the start of placement
 level-check-utilization: | $(CHECK_LEVEL_DIR)
 	$(call have_inputs,$(LAYOUT_DEF) $(SYNTH_NETLIST))
 	DEF_FILE=$(LAYOUT_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
 	    $(call check_openroad,checks/utilization.tcl,$(CHECK_LEVEL_DIR)/utilization.log)
+
+# the synthesized cells counted twice must fail
+level-check-utilization-fault: | $(FAULT_DIR)
+	$(call have_inputs,$(LAYOUT_DEF) $(SYNTH_NETLIST))
+	cat $(SYNTH_NETLIST) $(SYNTH_NETLIST) > $(FAULT_DIR)/twice.v
+	if DEF_FILE=$(LAYOUT_DEF) SYNTH_NETLIST=$(FAULT_DIR)/twice.v UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit checks/utilization.tcl > $(FAULT_DIR)/utilization.log 2>&1; then \
+	    echo "utilization check passed twice the cells"; exit 1; fi
+	grep '^TARGET slice_start_utilization_pct .* FAIL$$' $(FAULT_DIR)/utilization.log
 
 # channels between the slices at the top
 level-check-channels: | $(CHECK_LEVEL_DIR)
@@ -138,12 +163,33 @@ level-check-channels: | $(CHECK_LEVEL_DIR)
 	DEF_FILE=$(LAYOUT_DEF) CHANNEL_LIMIT=$(CHANNEL_LIMIT) CHANNEL_BLOCKS=8 CHANNEL_MASTER=$(firstword $(BLOCKS)) \
 	    $(call check_openroad,checks/channels.tcl,$(CHECK_LEVEL_DIR)/channels.log)
 
+# the easternmost slice moved 8 um further east must fail
+level-check-channels-fault: | $(FAULT_DIR)
+	$(call have_inputs,$(LAYOUT_DEF) $(ADDITIONAL_LEFS))
+	awk '$$1 == "-" && $$2 == "u_slice7" && $$3 == "$(firstword $(BLOCKS))" && $$5 == "FIXED" {$$7 += 8000} {print}' \
+	    $(LAYOUT_DEF) > $(FAULT_DIR)/moved_slice.def
+	if DEF_FILE=$(FAULT_DIR)/moved_slice.def CHANNEL_LIMIT=$(CHANNEL_LIMIT) CHANNEL_BLOCKS=8 CHANNEL_MASTER=$(firstword $(BLOCKS)) \
+	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit checks/channels.tcl > $(FAULT_DIR)/channels.log 2>&1; then \
+	    echo "channel check passed a moved slice"; exit 1; fi
+	grep '^TARGET slice_channel_um .* FAIL$$' $(FAULT_DIR)/channels.log
+
 # derates in force on a cell arc, a net and the typical-only macro
 level-check-derates: | $(CHECK_LEVEL_DIR)
 	$(call have_inputs,$(LAYOUT_DEF) $(LAYOUT_SPEF))
 	DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) DERATE_MACRO=$(firstword $(TYPICAL_ONLY_MACROS)) \
 	    DERATE_LATE="$(DERATE_LATE)" DERATE_EARLY="$(DERATE_EARLY)" \
 	    $(call check_openroad,checks/derates.tcl,$(CHECK_LEVEL_DIR)/derates.log)
+
+# constraints that loosen the late cell derate to 1.05 must fail
+level-check-derates-fault: | $(FAULT_DIR)
+	$(call have_inputs,$(LAYOUT_DEF) $(LAYOUT_SPEF))
+	{ sed "s#^set sdc_dir .*#set sdc_dir $(CURDIR)/sdc#" $(SDC_FILE); echo 'set_timing_derate -late -cell_delay 1.05'; } \
+	    > $(FAULT_DIR)/loose_derate.sdc
+	if SDC_FILE=$(FAULT_DIR)/loose_derate.sdc DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) \
+	    DERATE_MACRO=$(firstword $(TYPICAL_ONLY_MACROS)) DERATE_LATE="$(DERATE_LATE)" DERATE_EARLY="$(DERATE_EARLY)" \
+	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit checks/derates.tcl > $(FAULT_DIR)/derates.log 2>&1; then \
+	    echo "derate check passed a late cell derate of 1.05"; exit 1; fi
+	grep '^TARGET derate_late_cell .* FAIL$$' $(FAULT_DIR)/derates.log
 
 # Idle against full-load power of the standard cells, from the workload run on the layout netlist. The run's
 # log gives the windows in ns, and each window is cut from the run's VCD.
@@ -161,6 +207,17 @@ level-check-idle-power: $(POWER_VCD) $(POWER_LOG) | $(CHECK_LEVEL_DIR)
 	done
 	DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) WINDOW_DIR=$(CHECK_LEVEL_DIR)/power VCD_SCOPE=$(POWER_SCOPE) IDLE_LIMIT=$(IDLE_LIMIT) \
 	    $(call check_openroad,checks/idle_power.tcl,$(CHECK_LEVEL_DIR)/idle_power.log)
+
+# the full-load window given as the idle one must fail
+level-check-idle-power-fault: | $(FAULT_DIR)
+	$(call have_inputs,$(CHECK_LEVEL_DIR)/power/full.vcd $(LAYOUT_DEF) $(LAYOUT_SPEF))
+	mkdir -p $(FAULT_DIR)/power
+	ln -sf $(abspath $(CHECK_LEVEL_DIR)/power/full.vcd) $(FAULT_DIR)/power/full.vcd
+	ln -sf $(abspath $(CHECK_LEVEL_DIR)/power/full.vcd) $(FAULT_DIR)/power/idle.vcd
+	if DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) WINDOW_DIR=$(FAULT_DIR)/power VCD_SCOPE=$(POWER_SCOPE) \
+	    IDLE_LIMIT=$(IDLE_LIMIT) openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit checks/idle_power.tcl \
+	    > $(FAULT_DIR)/idle_power.log 2>&1; then echo "idle power check passed a busy idle window"; exit 1; fi
+	grep '^TARGET idle_power_pct .* FAIL$$' $(FAULT_DIR)/idle_power.log
 endif
 
 # the simulator's rules come last, since they take the level's netlist and cell models from above

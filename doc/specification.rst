@@ -1432,10 +1432,35 @@ chain, with each chain's parity taken from the netlist. A four-state
 simulation of the RTL checks 113 control outputs at every edge after both
 resets. Further scripts report the SLVT share, the slice's starting
 utilization, the channel widths, the derates that the timer applies, and
-idle against full-load power from the workload run's activity. Each one
-fails on a deliberate fault (a cut scan link, a flop left out of the reset,
-a loosened derate). The flat timing across the hierarchy reads each level's
-netlist and parasitics at SS and FF.
+idle against full-load power from the workload run's activity. The flat
+timing across the hierarchy reads each level's netlist and parasitics at SS
+and FF. ``make signoff`` runs each of these scripts once more on a
+deliberately bad input, and there each must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Bad input
+   * - scan chains and scan shift
+     - a chain cut at one flop's scan input, and a flop whose scan enable is
+       held low
+   * - four-state reset
+     - a register of the ingress left out of the reset
+   * - SLVT share
+     - the slice's netlist with every regular cell renamed to SLVT
+   * - starting utilization
+     - the synthesized cells counted twice
+   * - channel widths
+     - the easternmost slice moved 8 um further east
+   * - derates
+     - constraints that loosen the late cell derate to 1.05
+   * - idle power
+     - the full-load window given as the idle one
+   * - clock layers
+     - the M5 runs of one trunk net moved to M3
+   * - flat timing
+     - 60 ps of hold uncertainty at FF
 
 Targets
 -------

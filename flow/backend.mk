@@ -1,5 +1,6 @@
 .PHONY: level-cts level-global-route level-route level-eco level-finish level-gds level-final-picture \
-        level-check-clock-layers level-check-clock-layers-fault level-equivalence-final level-flat-timing
+        level-check-clock-layers level-check-clock-layers-fault level-equivalence-final level-flat-timing \
+        level-flat-timing-fault
 
 export FF_LIB_FILES
 FLOW_VARS += FF_LIB_FILES $(BACKEND_VARS)
@@ -103,4 +104,18 @@ $(B)/reports/flat_timing_%.rpt: $(FLAT_INPUTS) checks/flat_timing.tcl $(LEVEL_SD
 	mv -f $@.tmp $@
 level-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(B)/reports/flat_timing_$(corner).rpt)
 	@cat $^
+
+# constraints with 60 ps of hold uncertainty must fail at FF
+level-flat-timing-fault: $(FLAT_INPUTS) | $(B)/logs
+	mkdir -p $(B)/faults
+	{ sed "s#^set sdc_dir .*#set sdc_dir $(CURDIR)/sdc#" $(SDC_FILE); echo 'set_clock_uncertainty -hold 60 [all_clocks]'; } \
+	    > $(B)/faults/hold_uncertainty.sdc
+	rm -f $(B)/faults/flat_timing_ff.rpt
+	if ( SDC_FILE=$(B)/faults/hold_uncertainty.sdc FLAT_CORNER=ff FLAT_REPORT=$(B)/faults/flat_timing_ff.rpt \
+	    FLAT_BUILD=$(BUILD) FLAT_BLOCKS="$(BLOCKS)" CLOCK_MATCH=$(CLOCK_MATCH) BLOCK_LIB_FILES="$(KIT_MACRO_LIB_FILES)" \
+	    LIB_FILES="$(FF_LIB_FILES)" $(call layout_stage,checks/flat_timing.tcl,$(B)/logs/flat_timing_fault.log) ) > /dev/null; then \
+	    echo "flat timing passed 60 ps of hold uncertainty"; exit 1; fi
+	grep -H '^hold\|^result' $(B)/faults/flat_timing_ff.rpt
+	grep -q '^result: FAIL (.*hold' $(B)/faults/flat_timing_ff.rpt
+	@echo "flat timing fails on a hold miss"
 endif

@@ -1,5 +1,5 @@
 .PHONY: floorplan place picture equivalence route finish check-clock-layers check-clock-layers-fault \
-        equivalence-final flat-timing FORCE
+        equivalence-final flat-timing flat-timing-fault FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -26,6 +26,7 @@ views: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-views
 # clock tree, routing and finishing
 route finish check-clock-layers check-clock-layers-fault equivalence-final: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-$@
 flat-timing: finish-cas_sequencer ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-flat-timing
+flat-timing-fault: ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-flat-timing-fault
 
 # the same targets for a named level, one pattern rule each, since a pattern rule with several targets
 # makes them all in one run
