@@ -1526,6 +1526,6 @@ levels.
      - own checks on the placed top: 6.048 um
    * - scan chain length
      - at most 700 flops
-     - own checks on the slice: 639 and 640; the top's six chains hold
+     - own checks on the slice: 639 and 640. The top's six chains hold
        563 flops each, and all 118 chains pass the scan shift simulation
        of run 011
