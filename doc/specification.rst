@@ -1386,6 +1386,11 @@ coverage, in run 011. The port rotation of the slice's egress (Slice
 units, Egress) is not checked, because the return crossbar's queues hide
 the slice's offers from the ports.
 
+The top's sign-off configuration plants one fault of its own in a copy of
+the RTL: the room count of the return queue as it stood before commit
+fec9d21, which held three responses of a stalled port where Return path
+states five. The testbench must fail on it, and ``+test=rsp_stall`` does.
+
 Each fault that the protocol models caught is a directed case of a run.
 The model cycles become offsets between one lane's table cycle and another
 lane's bank response, which the run sweeps by a few cycles either side.

@@ -17,6 +17,11 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
 
+# a fault that the testbench must catch: the return queue's room count as it stood before commit fec9d21
+[[fault]]
+patch = "tests/faults/return_space_cast.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/cas_sequencer.func.sdc"]
