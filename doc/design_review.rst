@@ -219,7 +219,8 @@ testbench at commit decfae0 with seed 1.
      - model and runs pass. The ``+test=rsp_stall`` case failed on the RTL
        of ccbf4af, because the top held three responses of the stalled
        port where five are specified (Return path), and passes since the
-       return queue's room count was mended (run 011).
+       return queue's room count was mended (run 011). The top's sign-off
+       plants the old room count as a fault, and this case catches it.
    * - 19
      - The pipelined core reset, ORed into every clock-gate enable, also
        opened the AXI clock gate. During a core reset ``axil_clk`` ran at
