@@ -96,7 +96,14 @@ define have_inputs
 @for file in $(1); do test -f $$file || { echo "FAIL cannot run: no $$file"; exit 1; }; done
 endef
 
-check_openroad = openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1; status=$$?; \
+# a script on a bad input must fail on its judged value, not on an input that it cannot read
+define must_fail
+if $(1) > $(2) 2>&1; then echo "$(3) passed a bad input"; exit 1; fi
+grep '^TARGET $(3) .* FAIL$$' $(2)
+endef
+
+openroad_script = openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit $(1)
+check_openroad = $(call openroad_script,$(1)) > $(2) 2>&1; status=$$?; \
     grep -E '^(TARGET|channel|placed|derate_|full:|idle:)' $(2); \
     if [ $$status -ne 0 ]; then grep -q '^TARGET' $(2) || tail -20 $(2); exit 1; fi
 
@@ -138,9 +145,8 @@ level-check-slvt: | $(CHECK_LEVEL_DIR)
 level-check-slvt-fault: | $(FAULT_DIR)
 	$(call have_inputs,$(LEVEL_INPUTS))
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(LAYOUT_NETLIST) > $(FAULT_DIR)/slvt.v
-	if tclsh checks/vt_share.tcl -top $(DESIGN_NAME) -limit $(SLVT_LIMIT) $(FAULT_DIR)/slvt.v $(BLOCK_NETLISTS) \
-	    > $(FAULT_DIR)/slvt.txt; then echo "SLVT check passed a netlist of SLVT cells"; exit 1; fi
-	grep '^TARGET slvt_share_pct .* FAIL$$' $(FAULT_DIR)/slvt.txt
+	$(call must_fail,tclsh checks/vt_share.tcl -top $(DESIGN_NAME) -limit $(SLVT_LIMIT) $(FAULT_DIR)/slvt.v $(BLOCK_NETLISTS),\
+	    $(FAULT_DIR)/slvt.txt,slvt_share_pct)
 
 # utilization of the slice at the start of placement
 level-check-utilization: | $(CHECK_LEVEL_DIR)
@@ -152,10 +158,8 @@ level-check-utilization: | $(CHECK_LEVEL_DIR)
 level-check-utilization-fault: | $(FAULT_DIR)
 	$(call have_inputs,$(LAYOUT_DEF) $(SYNTH_NETLIST))
 	cat $(SYNTH_NETLIST) $(SYNTH_NETLIST) > $(FAULT_DIR)/twice.v
-	if DEF_FILE=$(LAYOUT_DEF) SYNTH_NETLIST=$(FAULT_DIR)/twice.v UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
-	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit checks/utilization.tcl > $(FAULT_DIR)/utilization.log 2>&1; then \
-	    echo "utilization check passed twice the cells"; exit 1; fi
-	grep '^TARGET slice_start_utilization_pct .* FAIL$$' $(FAULT_DIR)/utilization.log
+	$(call must_fail,DEF_FILE=$(LAYOUT_DEF) SYNTH_NETLIST=$(FAULT_DIR)/twice.v UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+	    $(call openroad_script,checks/utilization.tcl),$(FAULT_DIR)/utilization.log,slice_start_utilization_pct)
 
 # channels between the slices at the top
 level-check-channels: | $(CHECK_LEVEL_DIR)
@@ -166,12 +170,10 @@ level-check-channels: | $(CHECK_LEVEL_DIR)
 # the easternmost slice moved 8 um further east must fail
 level-check-channels-fault: | $(FAULT_DIR)
 	$(call have_inputs,$(LAYOUT_DEF) $(ADDITIONAL_LEFS))
-	awk '$$1 == "-" && $$2 == "u_slice7" && $$3 == "$(firstword $(BLOCKS))" && $$5 == "FIXED" {$$7 += 8000} {print}' \
+	awk '$$1 == "UNITS" {dbu = $$4} $$1 == "-" && $$2 == "u_slice7" && $$3 == "$(firstword $(BLOCKS))" && $$5 == "FIXED" {$$7 += 8 * dbu} {print}' \
 	    $(LAYOUT_DEF) > $(FAULT_DIR)/moved_slice.def
-	if DEF_FILE=$(FAULT_DIR)/moved_slice.def CHANNEL_LIMIT=$(CHANNEL_LIMIT) CHANNEL_BLOCKS=8 CHANNEL_MASTER=$(firstword $(BLOCKS)) \
-	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit checks/channels.tcl > $(FAULT_DIR)/channels.log 2>&1; then \
-	    echo "channel check passed a moved slice"; exit 1; fi
-	grep '^TARGET slice_channel_um .* FAIL$$' $(FAULT_DIR)/channels.log
+	$(call must_fail,DEF_FILE=$(FAULT_DIR)/moved_slice.def CHANNEL_LIMIT=$(CHANNEL_LIMIT) CHANNEL_BLOCKS=8 \
+	    CHANNEL_MASTER=$(firstword $(BLOCKS)) $(call openroad_script,checks/channels.tcl),$(FAULT_DIR)/channels.log,slice_channel_um)
 
 # derates in force on a cell arc, a net and the typical-only macro
 level-check-derates: | $(CHECK_LEVEL_DIR)
@@ -185,11 +187,9 @@ level-check-derates-fault: | $(FAULT_DIR)
 	$(call have_inputs,$(LAYOUT_DEF) $(LAYOUT_SPEF))
 	{ sed "s#^set sdc_dir .*#set sdc_dir $(CURDIR)/sdc#" $(SDC_FILE); echo 'set_timing_derate -late -cell_delay 1.05'; } \
 	    > $(FAULT_DIR)/loose_derate.sdc
-	if SDC_FILE=$(FAULT_DIR)/loose_derate.sdc DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) \
+	$(call must_fail,SDC_FILE=$(FAULT_DIR)/loose_derate.sdc DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) \
 	    DERATE_MACRO=$(firstword $(TYPICAL_ONLY_MACROS)) DERATE_LATE="$(DERATE_LATE)" DERATE_EARLY="$(DERATE_EARLY)" \
-	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit checks/derates.tcl > $(FAULT_DIR)/derates.log 2>&1; then \
-	    echo "derate check passed a late cell derate of 1.05"; exit 1; fi
-	grep '^TARGET derate_late_cell .* FAIL$$' $(FAULT_DIR)/derates.log
+	    $(call openroad_script,checks/derates.tcl),$(FAULT_DIR)/derates.log,derate_late_cell)
 
 # Idle against full-load power of the standard cells, from the workload run on the layout netlist. The run's
 # log gives the windows in ns, and each window is cut from the run's VCD.
@@ -214,10 +214,8 @@ level-check-idle-power-fault: | $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)/power
 	ln -sf $(abspath $(CHECK_LEVEL_DIR)/power/full.vcd) $(FAULT_DIR)/power/full.vcd
 	ln -sf $(abspath $(CHECK_LEVEL_DIR)/power/full.vcd) $(FAULT_DIR)/power/idle.vcd
-	if DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) WINDOW_DIR=$(FAULT_DIR)/power VCD_SCOPE=$(POWER_SCOPE) \
-	    IDLE_LIMIT=$(IDLE_LIMIT) openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit checks/idle_power.tcl \
-	    > $(FAULT_DIR)/idle_power.log 2>&1; then echo "idle power check passed a busy idle window"; exit 1; fi
-	grep '^TARGET idle_power_pct .* FAIL$$' $(FAULT_DIR)/idle_power.log
+	$(call must_fail,DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) WINDOW_DIR=$(FAULT_DIR)/power VCD_SCOPE=$(POWER_SCOPE) \
+	    IDLE_LIMIT=$(IDLE_LIMIT) $(call openroad_script,checks/idle_power.tcl),$(FAULT_DIR)/idle_power.log,idle_power_pct)
 endif
 
 # the simulator's rules come last, since they take the level's netlist and cell models from above
