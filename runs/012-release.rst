@@ -46,3 +46,8 @@ with an empty home folder in 13 minutes 43 seconds.
 
 Mutants 104 (slice) and 8 (top) survive, as in run 011. The DRC deck ran
 on the windows that the command draws.
+
+The routed top is that of run 011, byte for byte.
+
+.. image:: pictures/top_routed_011.png
+   :width: 600

@@ -63,8 +63,13 @@ it, ran from a clean checkout of commit 560271f with an empty build folder
 in 13 minutes 19 seconds, and its SHA256SUMS also equal those of run 012.
 
 The CI command (``.ci/run``) passed from a fresh clone of commit a767927,
-which adds only this record to 26f6e6f, with an empty home folder in 11
-minutes 47 seconds.
+which changes only documents after 26f6e6f, with an empty home folder in
+11 minutes 47 seconds.
 
 Not covered, as in run 011: the surviving mutants 104 (slice) and 8 (top),
 and the DRC deck's windows outside the sample that the command draws.
+
+The routed top is that of run 011, byte for byte.
+
+.. image:: pictures/top_routed_011.png
+   :width: 600
