@@ -88,9 +88,10 @@ reaches each slice clock pin earlier than the band's clock gates by the
 slice's insertion delay less the band's, so that slice and band registers
 see the same latency. The mean latency of each slice's registers must be
 within 30 ps of the band's mean at SS and at FF. The slice's insertion
-delay is taken from the timing view of the routed slice at each corner,
-which gives about 430 ps at SS (392 to 467 ps), against about 50 ps below
-a band gate, so the slice pins lead the band gates by about 380 ps at SS.
+delay is taken from the timing view of the routed slice at each corner.
+The view of run 007 gives 265 to 323 ps at SS (about 295 ps mean),
+against about 50 ps below a band gate, so the slice pins lead the band
+gates by about 245 ps at SS.
 
 Scan
 ----
