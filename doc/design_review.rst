@@ -7,8 +7,8 @@ reported only faults that they could show. Rows 1 to 17 are from the review
 of the plan. Rows 18 to 21 are from a second review, after the architecture
 was changed. Every fix is part of the Specification. The last column gives
 the state of the test or run that covers the row. "Runs" are the testbench
-runs at commit decfae0, and "workload run" is the workload run of the
-testbench at commit decfae0 with seed 1.
+runs at commit 73da07d, on the RTL of commit fec9d21, and "workload run" is
+the workload run of the testbench at that commit with seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ testbench at commit decfae0 with seed 1.
      - Each slice takes two lanes a cycle, which a model put at 98.5%.
        ``port_accept_pct`` is measured with uniformly random banks.
      - ``port_accept_pct`` in ``+test=workload``
-     - ``port_accept_pct`` is 98.36% in the workload run (98.20% to 98.51%
+     - ``port_accept_pct`` is 98.36% in the workload run (98.22% to 98.66%
        over seeds 1 to 8), met
    * - 5
      - The rule that a NACKed lane links behind its address's tail breaks

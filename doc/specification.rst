@@ -31,12 +31,12 @@ configuration and the locked limits use them.
    * - top
      - ``cas_sequencer``
      - 1
-     - 16,000 of its own planned, 19,907 with 3,378 flops in the latest
+     - 16,000 of its own planned, 19,957 with 3,378 flops in the latest
        synthesis
    * - slice, hardened
      - ``cas_slice``
      - ``u_slice0`` to ``u_slice7``
-     - 24,000 planned, 28,570 with 8,949 flops in the latest synthesis,
+     - 24,000 planned, 28,531 with 8,949 flops in the latest synthesis,
        and four macros
 
 .. list-table::
@@ -880,10 +880,10 @@ within 15% of full load.
      - Gates
      - Groups
    * - slice
-     - 209
+     - 214
      - five a table entry (address, head, successor, tail, state), 32 egress
        slots, four ingress slots, eight macro clocks, eight counters, and
-       27 control and pipeline groups
+       32 control and pipeline groups
    * - top
      - 32
      - head and spare lane of each port queue, the output register and the
@@ -902,10 +902,10 @@ The first estimate took 6,000 scan flops of 0.36 um\ :sup:`2` and 18,000
 other cells of 0.10 um\ :sup:`2`, 4,000 um\ :sup:`2` a slice, and gave a
 slice of 53 x 179 um and a die of 480 x 240 um. At that size the slice of
 the trial synthesis would start near 69% utilization, so the sizes were
-derived again from its netlist of 27,699 cells and 8,799 flops, with a
-slice core of 12,048 um\ :sup:`2` at 54%. They are checked again whenever
-the RTL moves. The table gives the check for the latest synthesis, 28,570
-cells and 8,949 flops, which still fits the slice.
+derived again from the netlist at the chosen table depth, 27,699 cells and
+8,799 flops, with a slice core of 12,048 um\ :sup:`2` at 54%. They are
+checked again whenever the RTL moves. The table gives the check for the
+latest synthesis, 28,531 cells and 8,949 flops, which still fits the slice.
 
 .. list-table::
    :header-rows: 1
@@ -944,9 +944,9 @@ cells and 8,949 flops, which still fits the slice.
        58.968 x 205.2 um (1,092 sites by 760 rows)
      - 60.048 x 206.280 um
 
-Layout adds its buffers to the start. The routed slice holds 4,833 hold
-buffers, most of them on scan hops between clock-tree leaves at FF, and
-uses 64.8% of its core without fill.
+Layout adds its buffers to the start. The routed slice of run 007 holds
+3,323 hold buffers, most of them on scan hops between clock-tree leaves at
+FF, and uses 62.9% of its core without fill.
 
 The outline is 2:1, and the channels between slices are 6.048 um wide,
 within the 12 um allowed. Slice N is placed at x = 3.024 + 66.096 N um and
@@ -1024,7 +1024,8 @@ The static drop of 2% per rail is shared between the levels, because their
 drops add. The slice takes 0.5%, from its M6 pins to its cells and macros,
 and the top takes 1.5%, from the feed points to the slice pins and the band
 cells. At the typical corner of 0.7 V these are 3.5 mV and 10.5 mV. The
-sign-off run of the routed slice found 0.92 mV (0.131%) at 17.2 mW.
+sign-off run of the routed slice (run 007) found 0.92 mV (0.131%) at
+16.6 mW.
 
 The feed points are the SoC's bumps on M9. The bump sites are placed on a
 20 um pitch along each row and a 40 um pitch between rows, alternating VDD
@@ -1041,8 +1042,10 @@ resistor model of the mesh drops about 6.7 mV from a feed point to the
 farthest crossing. This leaves about 3.8 mV of the top's share for the vias
 down to M6, the M7 straps and the band's rails. A 60 um pitch would take
 about 16 mV in the mesh alone, and straps at half the pitch would bring the
-mesh to about 4 mV. The current is an estimate and is
-replaced by the workload's power when it exists.
+mesh to about 4 mV. The current was an estimate. The sign-off run of the
+top (run 011) takes the workload's power instead, 147.9 mW at TT with the
+macros, about half the estimate, and finds 5.69 mV (0.813%) on VDD and
+6.38 mV (0.911%) on VSS.
 
 Timing and the grade
 --------------------
@@ -1172,10 +1175,10 @@ uncertainty, 1,212 ps.
      - 1,000 ps
      - 212 ps
    * - ``rsp_ready[3:0]``
-     - return arbiters, there and back, 788 ps
-     - 1,000 ps
+     - return arbiters, there and back, 738 ps
+     - 950 ps
      -
-     - 212 ps
+     - 262 ps
    * - ``cfg_*``, ``core_rst_n``
      - band register to the register at the slice pin
      - 900 ps
@@ -1217,9 +1220,10 @@ to output and the pin buffer. ``rsp_ready[p]`` is the grant of port p's
 return arbiter and depends combinationally on ``rsp_valid`` and
 ``rsp_port`` of all eight slices. The loop from a slice's response register
 through the top and back into the same slice closes in 1,212 ps: 212 ps to
-the pin, 788 ps in the top's wires and arbiters, and 212 ps in the slice,
-where ``rsp_ready`` only sets the handshake register (143.6 ps in the
-slice's netlist at SS).
+the pin, 738 ps in the top's wires and arbiters, and 262 ps in the slice,
+where ``rsp_ready`` only sets the handshake register (170 ps from the pin to
+that register at SS in the routed slice of run 007, with 10.9 ps of
+slack).
 The bank and scan budgets at the slice are 50 ps tighter than the top's,
 because the top adds a port buffer between the slice pin and the port. At
 equal figures the top would miss by that buffer's delay.
@@ -1494,8 +1498,9 @@ levels.
      - slice and top sign-off (runs 007, 011): no shift-mode miss
    * - SLVT share
      - at most 32% of cells
-     - own checks on the routed slice of run 007: 5.8%, and on the top's
-       own cells of run 011: 8.3%
+     - own checks on the routed slice of run 007: 5.8%, and on the whole
+       block of run 011, the top and its eight slices: 8.3%. The top's own
+       cells alone are 23.6% SLVT.
    * - maximum transition
      - 100 ps on data, 60 ps on clocks
      - slice and top sign-off (runs 007, 011): no violation
