@@ -39,6 +39,12 @@ configuration and the locked limits use them.
      - 24,000 planned, 28,531 with 8,949 flops in the latest synthesis,
        and four macros
 
+The sign-off configuration plans 48,000 cells a slice and 32,000 at the
+top, twice the estimates above, and its size check allows 1.5 times the
+planned count. The synthesized counts (28,515 and 19,948 logic cells, as
+that check counts them in run 014) are also within 1.5 times the estimates
+themselves.
+
 .. list-table::
    :header-rows: 1
 
