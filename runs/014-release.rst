@@ -31,6 +31,10 @@ differ as they must. The rising-edge output arcs of the routed slice's
 views span 368 to 542 ps at SS, 274 to 386 ps at TT and 222 to 297 ps at
 FF, so the FF view does not carry the slow clock-to-output.
 
+The CI command (``.ci/run``) passed from a fresh clone of commit e604686,
+which changes only documents after 6ab4126, with an empty home folder in
+11 minutes 37 seconds.
+
 Not covered, as in run 011: the surviving mutants 104 (slice) and 8 (top),
 and the DRC deck's windows outside the sample that the command draws.
 
