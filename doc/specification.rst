@@ -1506,7 +1506,8 @@ levels.
      - at most 32% of cells
      - own checks on the routed slice of run 007: 5.8%, and on the whole
        block of run 011, the top and its eight slices: 8.3%. The top's own
-       cells alone are 23.6% SLVT.
+       cells alone are 23.6% SLVT (12,703 of 53,828, counted in the
+       top's routed netlist of run 011).
    * - maximum transition
      - 100 ps on data, 60 ps on clocks
      - slice and top sign-off (runs 007, 011): no violation

@@ -27,9 +27,10 @@ are byte for byte those of run 013, and the hand-off's SHA256SUMS equal
 those of run 013, so the figures of run 011 hold for this commit.
 
 The slice's timing views are written one corner a session, and they
-differ as they must. The rising-edge output arcs of the routed slice's
-views span 368 to 542 ps at SS, 274 to 386 ps at TT and 222 to 297 ps at
-FF, so the FF view does not carry the slow clock-to-output.
+differ as they must. Over the 630 rising-edge output arcs of the routed
+slice's views, the smallest entry of each arc's rise table lies between
+368 and 542 ps at SS, 274 and 386 ps at TT and 222 and 297 ps at FF, so
+the FF view does not carry the slow clock-to-output.
 
 The CI command (``.ci/run``) passed from a fresh clone of commit e604686,
 which changes only documents after 6ab4126, with an empty home folder in
