@@ -13,6 +13,7 @@ all: place
 -include checks/checks.mk
 -include checks/stage_checks.mk
 -include checks/targets.mk
+-include formal/formal.mk
 
 # continuous integration, about 20 minutes
 SIGNOFF ?= signoff
@@ -25,6 +26,7 @@ ci:
 	$(MAKE) grade check-grade-fault
 	$(SIGNOFF) run signoff/cas_slice.toml --only $(CI_FUNCTION) --out $(CI_DIR)/slice_function
 	$(SIGNOFF) run signoff/cas_sequencer.toml --only $(CI_TOP_FUNCTION) --out $(CI_DIR)/top_function
+	$(MAKE) -j4 proofs
 	$(MAKE) check-stage check-stage-fault
 	$(MAKE) place equivalence check-floorplan check-floorplan-fault
 	$(SIGNOFF) run signoff/cas_slice.toml --early $(BUILD)/cas_slice/placed.def --out $(CI_DIR)/slice_early

@@ -1,0 +1,193 @@
+// Proof that the hot table with the state clock gate of entry 3 always enabled (slice mutant 104 of the
+// sign-off draw) gives the same outputs as the table as written, from any common start state and for
+// every input sequence. u_written is the RTL; u_mutant is a copy of it in which the reset term of that
+// entry's state gate enable is tied so that the enable is always 1.
+//
+// The invariant below is checked at every step and is inductive: every register of the two copies is
+// equal, except the aged flags of entry 3. Its head flag is equal while the entry is valid, and its
+// successor flag while the successor is valid or is being refilled. Those are the only registers that
+// the always-running gate can change: allocation clears the head flag and a link or a refill writes the
+// successor flag before either is read again.
+module table_survivor
+  import cas_pkg::*;
+#(
+  parameter int TABLE_DEPTH = 26,
+  parameter int ENTRY = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_enable,
+  input  logic [CFG_BACKOFF_W-1:0] cfg_backoff,
+  input  logic [CFG_AGE_W-1:0]     cfg_age_limit,
+  input  logic                     in_valid,
+  input  logic [ADDR_W-1:0]        in_addr,
+  input  logic [DATA_W-1:0]        in_compare,
+  input  logic [DATA_W-1:0]        in_swap,
+  input  logic [TAG_W-1:0]         in_tag,
+  input  logic [PORT_W-1:0]        in_port,
+  input  logic [QIDX_W-1:0]        lane_index,
+  input  logic [DATA_W-1:0]        link_read_data,
+  input  logic                     rsp_valid,
+  input  logic [ID_W-1:0]          rsp_id,
+  input  logic                     rsp_nack,
+  input  logic [TABLE_DEPTH-1:0]   fresh_hold,
+  input  logic [TABLE_DEPTH-1:0]   issue_entry,
+  input  logic                     issue_pending,
+  input  logic [NUM_PORTS-1:0]     slot_ok
+);
+
+  // outputs of each copy, packed in one vector in port order
+  localparam int OUT_W = ADDR_W + 2 * DATA_W + TAG_W + PORT_W + 3 + 1 + TABLE_DEPTH + 1 + QIDX_W + DATA_W + 1
+                       + QIDX_W + 1 + QIDX_W + PORT_W + TAG_W + 1 + TABLE_DEPTH + QIDX_W + PORT_W + 2 + 2;
+
+  logic [OUT_W-1:0] written_out;
+  logic [OUT_W-1:0] mutant_out;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic [ADDR_W-1:0]      lane_addr;
+    logic [DATA_W-1:0]      lane_compare;
+    logic [DATA_W-1:0]      lane_swap;
+    logic [TAG_W-1:0]       lane_tag;
+    logic [PORT_W-1:0]      lane_port;
+    logic                   lane_taken;
+    logic                   lane_stall;
+    logic                   room_sure;
+    logic                   fresh_valid;
+    logic [TABLE_DEPTH-1:0] fresh_entry;
+    logic                   link_write;
+    logic [QIDX_W-1:0]      link_write_index;
+    logic [DATA_W-1:0]      link_write_data;
+    logic                   link_read;
+    logic [QIDX_W-1:0]      link_read_index;
+    logic                   retire_valid;
+    logic [QIDX_W-1:0]      retire_index;
+    logic [PORT_W-1:0]      response_port;
+    logic [TAG_W-1:0]       response_tag;
+    logic                   pick_valid;
+    logic [TABLE_DEPTH-1:0] pick_entry;
+    logic [QIDX_W-1:0]      pick_index;
+    logic [PORT_W-1:0]      pick_port;
+    logic                   pick_aged;
+    logic                   pick_retried;
+    logic                   table_full;
+    logic                   table_active;
+    logic [OUT_W-1:0]       out;
+
+    assign out = {lane_addr, lane_compare, lane_swap, lane_tag, lane_port, lane_taken, lane_stall, room_sure,
+                  fresh_valid, fresh_entry, link_write, link_write_index, link_write_data, link_read,
+                  link_read_index, retire_valid, retire_index, response_port, response_tag, pick_valid,
+                  pick_entry, pick_index, pick_port, pick_aged, pick_retried, table_full, table_active};
+  end
+
+  assign written_out = g_copy[0].out;
+  assign mutant_out = g_copy[1].out;
+
+  hot_table #(
+    .TABLE_DEPTH (TABLE_DEPTH)
+  ) u_written (
+    .clk, .rst_n, .test_enable, .cfg_backoff, .cfg_age_limit,
+    .in_valid, .in_addr, .in_compare, .in_swap, .in_tag, .in_port,
+    .lane_addr (g_copy[0].lane_addr), .lane_compare (g_copy[0].lane_compare), .lane_swap (g_copy[0].lane_swap),
+    .lane_tag (g_copy[0].lane_tag), .lane_port (g_copy[0].lane_port), .lane_taken (g_copy[0].lane_taken),
+    .lane_stall (g_copy[0].lane_stall), .room_sure (g_copy[0].room_sure), .lane_index,
+    .fresh_valid (g_copy[0].fresh_valid), .fresh_entry (g_copy[0].fresh_entry),
+    .link_write (g_copy[0].link_write), .link_write_index (g_copy[0].link_write_index),
+    .link_write_data (g_copy[0].link_write_data), .link_read (g_copy[0].link_read),
+    .link_read_index (g_copy[0].link_read_index), .link_read_data,
+    .rsp_valid, .rsp_id, .rsp_nack,
+    .retire_valid (g_copy[0].retire_valid), .retire_index (g_copy[0].retire_index),
+    .response_port (g_copy[0].response_port), .response_tag (g_copy[0].response_tag),
+    .fresh_hold, .issue_entry, .issue_pending, .slot_ok,
+    .pick_valid (g_copy[0].pick_valid), .pick_entry (g_copy[0].pick_entry), .pick_index (g_copy[0].pick_index),
+    .pick_port (g_copy[0].pick_port), .pick_aged (g_copy[0].pick_aged), .pick_retried (g_copy[0].pick_retried),
+    .table_full (g_copy[0].table_full), .table_active (g_copy[0].table_active)
+  );
+
+  hot_table_mutant #(
+    .TABLE_DEPTH (TABLE_DEPTH)
+  ) u_mutant (
+    .clk, .rst_n, .test_enable, .cfg_backoff, .cfg_age_limit,
+    .in_valid, .in_addr, .in_compare, .in_swap, .in_tag, .in_port,
+    .lane_addr (g_copy[1].lane_addr), .lane_compare (g_copy[1].lane_compare), .lane_swap (g_copy[1].lane_swap),
+    .lane_tag (g_copy[1].lane_tag), .lane_port (g_copy[1].lane_port), .lane_taken (g_copy[1].lane_taken),
+    .lane_stall (g_copy[1].lane_stall), .room_sure (g_copy[1].room_sure), .lane_index,
+    .fresh_valid (g_copy[1].fresh_valid), .fresh_entry (g_copy[1].fresh_entry),
+    .link_write (g_copy[1].link_write), .link_write_index (g_copy[1].link_write_index),
+    .link_write_data (g_copy[1].link_write_data), .link_read (g_copy[1].link_read),
+    .link_read_index (g_copy[1].link_read_index), .link_read_data,
+    .rsp_valid, .rsp_id, .rsp_nack,
+    .retire_valid (g_copy[1].retire_valid), .retire_index (g_copy[1].retire_index),
+    .response_port (g_copy[1].response_port), .response_tag (g_copy[1].response_tag),
+    .fresh_hold, .issue_entry, .issue_pending, .slot_ok,
+    .pick_valid (g_copy[1].pick_valid), .pick_entry (g_copy[1].pick_entry), .pick_index (g_copy[1].pick_index),
+    .pick_port (g_copy[1].pick_port), .pick_aged (g_copy[1].pick_aged), .pick_retried (g_copy[1].pick_retried),
+    .table_full (g_copy[1].table_full), .table_active (g_copy[1].table_active)
+  );
+
+  // registers outside the entries
+  logic shared_equal;
+
+  assign shared_equal = (u_written.lane_addr == u_mutant.lane_addr)
+                      & (u_written.lane_compare == u_mutant.lane_compare)
+                      & (u_written.lane_swap == u_mutant.lane_swap)
+                      & (u_written.lane_tag == u_mutant.lane_tag)
+                      & (u_written.lane_port == u_mutant.lane_port)
+                      & (u_written.lane_match == u_mutant.lane_match)
+                      & (u_written.lane_same == u_mutant.lane_same)
+                      & (u_written.lane_valid == u_mutant.lane_valid)
+                      & (u_written.last_entry == u_mutant.last_entry)
+                      & (u_written.spare_entry == u_mutant.spare_entry)
+                      & (u_written.settle == u_mutant.settle)
+                      & (u_written.refill == u_mutant.refill)
+                      & (u_written.now == u_mutant.now)
+                      & (u_written.age_threshold == u_mutant.age_threshold)
+                      & (u_written.older_pairs == u_mutant.older_pairs);
+
+  // registers of each entry
+  logic [TABLE_DEPTH-1:0] entry_equal;
+
+  for (genvar entry = 0; entry < TABLE_DEPTH; entry++) begin : g_entry
+    logic fields_equal;
+    logic head_aged_equal;
+    logic successor_aged_equal;
+
+    assign fields_equal = (u_written.g_entry[entry].valid_q == u_mutant.g_entry[entry].valid_q)
+                        & (u_written.g_entry[entry].inflight_q == u_mutant.g_entry[entry].inflight_q)
+                        & (u_written.g_entry[entry].successor_valid_q == u_mutant.g_entry[entry].successor_valid_q)
+                        & (u_written.g_entry[entry].tail_is_successor_q
+                           == u_mutant.g_entry[entry].tail_is_successor_q)
+                        & (u_written.g_entry[entry].addr_q == u_mutant.g_entry[entry].addr_q)
+                        & (u_written.g_entry[entry].head_index_q == u_mutant.g_entry[entry].head_index_q)
+                        & (u_written.g_entry[entry].head_tag_q == u_mutant.g_entry[entry].head_tag_q)
+                        & (u_written.g_entry[entry].head_port_q == u_mutant.g_entry[entry].head_port_q)
+                        & (u_written.g_entry[entry].head_stamp_q == u_mutant.g_entry[entry].head_stamp_q)
+                        & (u_written.g_entry[entry].successor_index_q == u_mutant.g_entry[entry].successor_index_q)
+                        & (u_written.g_entry[entry].successor_tag_q == u_mutant.g_entry[entry].successor_tag_q)
+                        & (u_written.g_entry[entry].successor_port_q == u_mutant.g_entry[entry].successor_port_q)
+                        & (u_written.g_entry[entry].successor_stamp_q == u_mutant.g_entry[entry].successor_stamp_q)
+                        & (u_written.g_entry[entry].tail_index_q == u_mutant.g_entry[entry].tail_index_q)
+                        & (u_written.g_entry[entry].backoff_q == u_mutant.g_entry[entry].backoff_q)
+                        & (u_written.g_entry[entry].retries_q == u_mutant.g_entry[entry].retries_q)
+                        & (u_written.g_entry[entry].waiting_q == u_mutant.g_entry[entry].waiting_q);
+    assign head_aged_equal = u_written.g_entry[entry].head_aged_q == u_mutant.g_entry[entry].head_aged_q;
+    assign successor_aged_equal = u_written.g_entry[entry].successor_aged_q
+                                == u_mutant.g_entry[entry].successor_aged_q;
+
+    if (entry == ENTRY) begin : g_mutated
+      assign entry_equal[entry] = fields_equal
+                                & (head_aged_equal | ~u_written.g_entry[entry].valid_q)
+                                & (successor_aged_equal | ~(u_written.g_entry[entry].successor_valid_q
+                                                            | u_written.refill[entry]));
+    end else begin : g_same
+      assign entry_equal[entry] = fields_equal & head_aged_equal & successor_aged_equal;
+    end
+  end
+
+  // the two copies start from one arbitrary state, which the proof script gives them
+  always_comb begin
+    invariant_shared: assert (shared_equal);
+    invariant_entries: assert (&entry_equal);
+    outputs_equal: assert (written_out == mutant_out);
+  end
+
+endmodule
