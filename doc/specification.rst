@@ -1401,6 +1401,34 @@ the RTL: the room count of the return queue as it stood before commit
 fec9d21, which held three responses of a stalled port where Return path
 states five. The testbench must fail on it, and ``+test=rsp_stall`` does.
 
+Two mutants of the sign-off mutant run survive the testbench: each ties
+the reset term of a clock-gate enable so that the gate never closes (the
+state group of hot-table entry 3, and the control group of the slice
+ingress). The testbench sees no clock activity at the ports, so each is
+proved equivalent instead (``make proofs``). A proof top holds the unit
+as written and the mutant copy side by side on the same inputs, and the
+model checker proves that their outputs agree in every cycle, together
+with an invariant that explains why:
+
+- Hot table: every register of the two copies is equal, except the aged
+  flags of entry 3. The head flag agrees while the entry is valid, and
+  the successor flag while the successor is valid or being refilled. An
+  allocation clears the one and a link or a refill writes the other
+  before either is read. This holds from any start state common to both
+  copies.
+- Slice ingress: every register is equal, and while the queue is empty
+  after a reset the readies are those of the index room, so that the
+  always-clocked control group takes the values that it holds. This holds
+  from a reset in the first cycle; from an arbitrary state the readies
+  could disagree with the counts.
+
+The proofs read each clock-gate cell as the enable that its latch passes
+at the rising edge, which is exact where all registers take the rising
+edge. The same flow must find a counterexample for a mutant of each unit
+that does differ (the lane data gate of the table and the slot gates of
+the ingress held open), and does. All four passed at commit 3e3cb27, on
+the RTL of fec9d21.
+
 Each fault that the protocol models caught is a directed case of a run.
 The model cycles become offsets between one lane's table cycle and another
 lane's bank response, which the run sweeps by a few cycles either side.
