@@ -163,3 +163,13 @@ of placed runs are with ideal clocks.
      - not recorded
      - 0
      - as 011
+   * - :doc:`015-release`
+     - both
+     - b68aad6
+     - empty build to GDS, whole sign-off of both levels with the fault cases, PASS
+     - +10.9 / +23.6
+     - 0
+     - +6.7 / +5.4
+     - not recorded
+     - 0
+     - as 011
