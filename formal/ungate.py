@@ -169,7 +169,6 @@ def share_start(first, second):
             if bit not in partner:
                 fail("register bit {} of {} has no namesake in the other instance".format(bit, name))
         flops.append(name)
-    start_bit = new_bits(1)
     first_q = new_bits(1)
     add_cell("$dff", 1, {"CLK": cells[flops[0]]["connections"]["CLK"], "D": ["0"], "Q": first_q},
              {"CLK": "input", "D": "input", "Q": "output"})
