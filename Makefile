@@ -63,4 +63,4 @@ handoff:
 	done
 	mkdir -p $(HANDOFF_DIR)/grade
 	cp flow/grade.tcl flow/grade.cfg $(GRADE_DIR)/grade.sdc $(GRADE_DIR)/libs.mk $(HANDOFF_DIR)/grade/
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF_DIR) && find . -type f ! -name 'SHA256SUMS*' | sort | xargs sha256sum > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
