@@ -173,3 +173,13 @@ of placed runs are with ideal clocks.
      - not recorded
      - 0
      - as 011
+   * - :doc:`016-release-new-host`
+     - both
+     - 86d8e38
+     - empty build to GDS on a new host, whole sign-off of both levels with the fault cases, PASS
+     - +10.9 / +23.6
+     - 0
+     - +6.7 / +5.4
+     - not recorded
+     - 0
+     - as 011

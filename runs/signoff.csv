@@ -34,7 +34,7 @@ cas_slice,excepted_endpoints,0
 cas_slice,exceptions,2
 cas_slice,hold_slack_ns,0.006749
 cas_slice,period_ns,1.25
-cas_slice,power_mw,16.6581
+cas_slice,power_mw,16.5821
 cas_slice,setup_slack_ns,0.010916
 cas_slice,synth_cells,28531
 cas_slice,timed_endpoints,37406
