@@ -120,4 +120,7 @@ Hand-off
 The block is delivered with its GDS, LEF, Liberty views of each corner,
 netlist, SPEF, SDC of each mode, and the grade set-up script, with the
 clock-layer and idle-power reports. The slice's own views are included for
-the top's flat timing.
+the top's flat timing. Each Liberty view is written with only its own
+corner's libraries loaded, and from constraints without a driving cell on
+the clock port, so its arcs carry neither another corner's delays nor that
+driver's. ``SHA256SUMS`` lists a checksum of every delivered file.
