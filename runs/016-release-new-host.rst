@@ -68,7 +68,9 @@ differ by 1 ps.
 
 The CI command (``.ci/run``) passed from another fresh clone of 86d8e38
 with an empty home folder in 20 minutes 3 seconds, beside the sign-off
-run. Its four proofs passed as in run 015.
+run. Its four proofs passed as in run 015. CI passed again from a fresh
+clone of 570109e, which adds this record, alone on the host in 16 minutes
+54 seconds.
 
 The hand-off's checksum list held its own name with the hash of an empty
 file, because the list was written while its folder was being read.
