@@ -82,5 +82,8 @@ handoff`` wrote it, so that a later release can be compared byte for byte.
 Not covered, as in run 011: the DRC deck's windows outside the sample that
 the command draws.
 
+The picture is this run's routed top (``final.png`` from ``flow/picture.tcl``),
+scaled to 600 pixels wide with ImageMagick (``convert -resize 600x -colors 64``).
+
 .. image:: pictures/top_routed_016.png
    :width: 600
