@@ -68,7 +68,7 @@ check-reset-x: $(CELL_MODEL_DIR)/cells_R.v
 	@grep -E '^(reset|unknown):' $(RESET_DIR)/reset_x.log
 
 # a copy of the rtl with one ingress register left out of reset must fail
-RESET_FAULT = tests/faults/ingress_spare_unreset.patch
+RESET_FAULT = tests/cases/faults/ingress_spare_unreset.patch
 check-reset-x-fault: $(CELL_MODEL_DIR)/cells_R.v
 	@test -n "$(RTL_SOURCES)" || { echo "FAIL no rtl file list in design.json"; exit 1; }
 	rm -rf $(RESET_DIR)/fault && mkdir -p $(RESET_DIR)/fault

@@ -19,7 +19,7 @@ reason = "the scan chains are stitched by location after the first global placem
 
 # a fault that the testbench must catch: the return queue's room count as it stood before commit fec9d21
 [[fault]]
-patch = "tests/faults/return_space_cast.patch"
+patch = "tests/cases/faults/return_space_cast.patch"
 fails = "bench"
 
 [[mode]]
