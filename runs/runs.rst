@@ -183,3 +183,23 @@ of placed runs are with ideal clocks.
      - not recorded
      - 0
      - as 011
+   * - :doc:`017-release`
+     - both
+     - 2060418
+     - empty build to GDS, whole sign-off, FAIL on the top's fault case (patch not found)
+     - +10.9 / +23.6
+     - 0
+     - +6.7 / +5.4
+     - not recorded
+     - 0
+     - as 011
+   * - :doc:`017-release`
+     - both
+     - 2534a30
+     - empty build to GDS, whole sign-off of both levels with the fault cases, PASS
+     - +10.9 / +23.6
+     - 0
+     - +6.7 / +5.4
+     - not recorded
+     - 0
+     - as 011
