@@ -75,3 +75,8 @@ bench's activity, and not from the slice's layout.
 
 Not covered, as in run 011: the DRC deck's windows outside the sample that
 the command draws.
+
+The routed top is that of run 016, byte for byte.
+
+.. image:: pictures/top_routed_016.png
+   :width: 600
