@@ -16,8 +16,9 @@ the top's sign-off configuration and in the reset check's fault case. CI
 had passed on it, because CI runs neither of these fault cases. Commit
 2534a30 changed the two paths. Every other check of the command passed in
 that run. The make stopped at the failure, so the flat timing and the own
-checks did not run on that build. Its final DEFs, netlists, SPEFs, databases and GDS files of both levels
-were byte for byte those of run 016.
+checks did not run on that build. Its final DEFs, netlists, SPEFs,
+databases and GDS files of both levels were byte for byte those of run
+016.
 
 A clean checkout of commit 2534a30 with an empty build folder then ran
 ``make signoff`` in 1 hour 9 minutes 17 seconds at four threads a tool,
