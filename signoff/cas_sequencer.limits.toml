@@ -87,3 +87,8 @@ min = 99
 [[goal]]
 figure = "bench_fresh_latency_cycles"
 max = 8
+
+# outline at RTL freeze: eight slices at 54% in one row, channels within 12 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 140000

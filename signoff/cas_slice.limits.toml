@@ -26,3 +26,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# outline at RTL freeze: the slice core at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12400
