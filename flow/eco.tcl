@@ -6,9 +6,10 @@ keep_trunks_on $::env(CLOCK_TRUNK_LAYERS)
 set reports $level_dir/reports
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Sign-off holds scan_en constant in every mode (0 in func, 1 in shift), so no setup path starts there; it
-# switches only between shift and capture cycles of the 10 ns scan clock. Left free here, those paths lie
-# far behind all other ends and stall the setup repair. Their hold checks stay.
+# Sign-off holds scan_en at 0 in the functional mode and times it against the 10 ns scan clock in the shift
+# mode, where it switches between shift and capture cycles; no core_clk setup path starts there. Left free
+# here at the core clock, those paths lie far behind all other ends and stall the setup repair. Their hold
+# checks stay.
 set_false_path -setup -from [get_ports scan_en]
 
 # limits, setup and hold at both corners; returns the pins over a slew or capacitance limit

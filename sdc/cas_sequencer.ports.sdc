@@ -41,7 +41,7 @@ set_input_delay {*}$axil -min 0 $axil_in
 set_output_delay {*}$axil -max 1100 $axil_out
 set_output_delay {*}$axil -min 0 $axil_out
 
-# scan
+# scan; scan_en is timed where it is not held constant
 if {$scan_free} {
     set scan_inputs [get_ports {scan_in* scan_en}]
 } else {

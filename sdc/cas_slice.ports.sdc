@@ -56,7 +56,7 @@ set_input_delay {*}$core -min 0 $bank_in
 set_output_delay {*}$core -max 500 $bank_out
 set_output_delay {*}$core -min 0 $bank_out
 
-# scan, straight to the top's scan ports beside the bank pins
+# scan, straight to the top's scan ports beside the bank pins; scan_en is timed where it is not held constant
 if {$scan_free} {
     set scan_inputs [get_ports {scan_in* scan_en}]
 } else {

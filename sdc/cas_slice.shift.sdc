@@ -11,9 +11,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 source [file join $sdc_dir grade.sdc]
 
-# every flop shifts, and every clock gate is held open by its test enable.
-set scan_free 0
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is data here, not a constant: it is high while the chains shift, selects every flop's scan input and
+# holds every clock gate open by its test enable, and the capture edge after the last shift follows its fall
+# within one scan_clk period. It is timed against scan_clk with the scan ports' budget, setup and hold.
+set scan_free 1
 
 # the functional pins keep their budgets against the shift clock, and the scan pins take the top's 2.5 ns
 # and 50 ps for its port buffer

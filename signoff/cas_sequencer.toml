@@ -51,8 +51,10 @@ modes = ["func"]
 output_ns = [0.0, 0.6]
 load_ff = 5
 
+# scan_en is held at 0 in the functional mode; in the shift mode it is timed as data under scan_*
 [[timing.port]]
 name = "scan_en"
+modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

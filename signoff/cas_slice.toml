@@ -91,8 +91,17 @@ modes = ["shift"]
 output_ns = [0.0, 2.55]
 load_ff = 5
 
+# scan_en is held at 0 in the functional mode, and timed as data in the shift mode
 [[timing.port]]
 name = "scan_en"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.55]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
