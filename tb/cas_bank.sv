@@ -21,6 +21,10 @@ module cas_bank
 
   localparam int FIRST_CREDIT = 8;
   localparam int LAST_CREDIT = FIRST_CREDIT + BANK_CREDITS - 1;
+  // The slice's own credit count trails the credits counted here by the requests between its issue
+  // decision and this bank's sample of them, and by the credit in its input register: never by more than
+  // this. Above it the slice holds a credit.
+  localparam int CREDIT_MARGIN = 4;
 
   int since_release = -1;
   bit low_before = 0;
@@ -84,6 +88,7 @@ module cas_bank
       since_release = -1;
       held = 0;
       owed = 0;
+      credit_low_cycle[INDEX] = cycle;
       due.delete();
       answer_at.delete();
       credit <= 0;
@@ -123,6 +128,8 @@ module cas_bank
         held++;
       if (held > BANK_CREDITS)
         fail($sformatf("bank %0d counts %0d credits at the slice", INDEX, held));
+      if (held <= CREDIT_MARGIN)
+        credit_low_cycle[INDEX] = cycle;
 
       // answer for the next edge
       if (answer_at.exists(cycle + 1)) begin

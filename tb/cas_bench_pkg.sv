@@ -76,6 +76,8 @@ package cas_bench_pkg;
   int unsigned retry_count[NUM_SLICES] = '{default: 0};
   longint last_event[NUM_SLICES] = '{default: 0};
   bit busy_since_reset[NUM_SLICES] = '{default: 0};
+  // the last cycle in which a slice may have held no bank credit (see cas_bank)
+  longint credit_low_cycle[NUM_SLICES] = '{default: 0};
 
   // measurement windows
   bit measure_ports = 0;

@@ -595,6 +595,11 @@ module cas_tb;
       fail($sformatf("%s moved from %0d to %0d with no traffic", name, seen_count[slice][counter], data));
     if (seen_epoch[slice][counter] == core_resets && data < seen_count[slice][counter])
       fail($sformatf("%s went back from %0d to %0d", name, seen_count[slice][counter], data));
+    // counter 5 counts only cycles in which the slice holds no credit, so it stays put over a span in which
+    // the slice's bank never saw the slice's credits fall to the margin
+    if (quiet && counter == 5 && seen_epoch[slice][counter] == core_resets && seen_cycle[slice][counter] > credit_low_cycle[slice]
+        && data != seen_count[slice][counter])
+      fail($sformatf("%s moved from %0d to %0d while the slice held credits", name, seen_count[slice][counter], data));
     seen_count[slice][counter] = data;
     seen_epoch[slice][counter] = core_resets;
     seen_cycle[slice][counter] = ar_cycle;
@@ -1347,9 +1352,62 @@ module cas_tb;
 
     queue_after_reset();
     drain();
+    table_after_reset();
+    drain();
     idle(QUIET_CYCLES + 10);
     for (int slice = 0; slice < NUM_SLICES; slice++)
       read_counters(slice);
+  endtask
+
+  // A core reset while every table entry of every slice is in use and waits for a credit, neither in
+  // flight nor in backoff, with its head aged; then lanes to the same addresses. An entry whose state
+  // outlived the reset would still hold its address: the slice would issue a lane that no cluster sent,
+  // or a new lane to that address would link behind a head that never completes.
+  task automatic table_after_reset();
+    localparam int TABLE_ENTRIES = 26;   // the table depth of a slice, as the specification states
+    bit [ADDR_W-1:0] addrs[NUM_SLICES][TABLE_ENTRIES];
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit done;
+
+    write_register(BACKOFF, 4);
+    latency_min = 4;
+    latency_max = 8;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      nack_pct[slice] = 100;
+      foreach (addrs[slice][index])
+        addrs[slice][index] = fresh_addr(slice);
+    end
+    for (int index = 0; index < TABLE_ENTRIES; index++)
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        push_lane((slice + index) % NUM_PORTS, addrs[slice][index], 0);
+    idle(300);
+    // the banks keep their credits, so that the last NACKs end the issues and the backoffs run out
+    for (int bank = 0; bank < NUM_SLICES; bank++)
+      credit_hold[bank] = 1;
+    idle(400);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      expect_counter_above(slice, 6, 0);
+    core_reset(CORE_RESET_EDGES, 0);
+    for (int bank = 0; bank < NUM_SLICES; bank++) begin
+      credit_hold[bank] = 0;
+      nack_pct[bank] = 0;
+    end
+    idle(12);
+
+    for (int index = 0; index < TABLE_ENTRIES; index++)
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        push_lane((slice + index) % NUM_PORTS, addrs[slice][index], 0);
+    wait_answered(3000);
+    idle(QUIET_CYCLES + 10);
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      read_register(counter_addr(slice, 0), data, resp, done);
+      if (!done || resp != OKAY || data != TABLE_ENTRIES)
+        fail($sformatf("slice %0d took %0d lanes after a core reset with a full table (response %b), expected %0d",
+                       slice, data, resp, TABLE_ENTRIES));
+    end
+    latency_min = 1;
+    latency_max = BANK_ROUND_TRIP;
   endtask
 
   // a bank that keeps its credits
@@ -1625,7 +1683,11 @@ module cas_tb;
     write_register(CTRL, 1);
     wait_answered(500);
 
-    // known counts in every slice, then every counter
+    // known counts in every slice, then every counter; counter 5 is read before as well, since no slice
+    // runs short of credits on so few lanes
+    idle(QUIET_CYCLES + 10);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      read(counter_addr(slice, 5));
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       nack_pct[slice] = slice * 5;
       for (int lane = 0; lane <= slice; lane++)
