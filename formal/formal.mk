@@ -1,7 +1,9 @@
 # Equivalence proofs of the mutants that survive the sign-off mutant run, each with a fault case: a
 # mutant of the same unit that is known to differ, for which the same flow has to find a counterexample.
 # They run in CI; each takes a few minutes at most.
-.PHONY: proofs proof-table proof-ingress proof-table-fault proof-ingress-fault
+.PHONY: proofs proof-table proof-ingress proof-table-fault proof-ingress-fault proof-table-widened \
+        proof-table-widened-successor proof-arbiter-gate proof-queue-gate proof-table-widened-fault \
+        proof-arbiter-gate-fault proof-queue-gate-fault
 
 FORMAL_DIR = $(BUILD)/formal
 PROOF_SECONDS ?= 900
@@ -9,7 +11,9 @@ export PROOF_SECONDS
 TABLE_DEPTH_OF_SLICE = $(shell sed -n 's/^ *parameter int TABLE_DEPTH = \([0-9]*\).*/\1/p' rtl/cas_slice.sv)
 prove = formal/prove.sh $(FORMAL_DIR)/$(1)
 
-proofs: proof-table proof-ingress proof-table-fault proof-ingress-fault
+# proof-table-widened-successor is left out: neither engine decided it in 600 s each (an open item)
+proofs: proof-table proof-ingress proof-table-fault proof-ingress-fault proof-table-widened \
+        proof-arbiter-gate proof-queue-gate proof-table-widened-fault proof-arbiter-gate-fault proof-queue-gate-fault
 
 # slice mutant 104: the reset term of entry 3's state gate enable tied so that the enable is 1
 proof-table:
@@ -30,3 +34,40 @@ proof-table-fault:
 proof-ingress-fault:
 	$(call prove,ingress_fault) differs rtl/slice_ingress.sv 89 '(write_first | write_second)' "(1'b1)" \
 	    ingress_survivor.sv ingress_survivor
+
+# Slice mutants 100 and 91 of the draw with seed 3 widen the table's group enable, table_active: stuck at
+# 1, and its successor term inverted. That output feeds only three group clock gates: the table's own,
+# the issue arbiter's and the retry queue's. The table proofs compare every output but table_active, which
+# may only rise, and assert that the table raises it with every output that the other two units read
+# under their gates; the arbiter and queue proofs show that their gate, tied open, changes nothing for
+# such inputs. Mutant 91 would be equivalent only in states that a reset reaches, where a successor
+# implies a valid entry; its proof from reset has not been decided.
+WIDENED = -G TABLE_DEPTH=$(TABLE_DEPTH_OF_SLICE) -G ENTRY=-1 -G ACTIVE_WIDENED=1
+proof-table-widened:
+	$(call prove,table_widened) proved rtl/hot_table.sv 173 'assign table_active = ~rst_n' \
+	    "assign table_active = 1'b1 | ~rst_n" table_survivor.sv table_survivor $(WIDENED)
+
+proof-table-widened-successor:
+	$(call prove,table_widened_successor) proved rtl/hot_table.sv 174 '(|successor_valid)' '(~|successor_valid)' \
+	    table_survivor.sv table_survivor $(WIDENED) -G FROM_RESET=1
+
+proof-arbiter-gate:
+	$(call prove,arbiter_gate) proved rtl/issue_arbiter.sv 78 '(~rst_n | table_active | issue_pending | issue_valid)' \
+	    "(1'b1)" arbiter_survivor.sv arbiter_survivor -G TABLE_DEPTH=$(TABLE_DEPTH_OF_SLICE)
+
+proof-queue-gate:
+	$(call prove,queue_gate) proved rtl/retry_queue.sv 51 '(~rst_n | table_active | ~spare_valid)' "(1'b1)" \
+	    queue_survivor.sv queue_survivor rtl/sram_128x64_2p.sv model/fakeregfile_128x64.sv
+
+# fault cases: each of these gates tied shut
+proof-table-widened-fault:
+	$(call prove,table_widened_fault) differs rtl/hot_table.sv 178 '(table_active)' "(1'b0)" \
+	    table_survivor.sv table_survivor $(WIDENED)
+
+proof-arbiter-gate-fault:
+	$(call prove,arbiter_gate_fault) differs rtl/issue_arbiter.sv 78 '(~rst_n | table_active | issue_pending | issue_valid)' \
+	    "(1'b0)" arbiter_survivor.sv arbiter_survivor -G TABLE_DEPTH=$(TABLE_DEPTH_OF_SLICE)
+
+proof-queue-gate-fault:
+	$(call prove,queue_gate_fault) differs rtl/retry_queue.sv 51 '(~rst_n | table_active | ~spare_valid)' "(1'b0)" \
+	    queue_survivor.sv queue_survivor rtl/sram_128x64_2p.sv model/fakeregfile_128x64.sv

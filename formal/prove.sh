@@ -23,7 +23,7 @@ changed=$(diff "$unit_file" "$out/${unit}_mutant.sv" | grep -c '^>')
 [ "$changed" -eq 2 ] || fail "the mutant differs from $unit_file in $changed lines, not the module line and line $line"
 
 yosys -q -l "$out/read.log" -p "read_slang --top $top $* rtl/cas_pkg.sv rtl/clock_gate.sv formal/icg_model.sv \
-    $unit_file $out/${unit}_mutant.sv formal/$miter; hierarchy -top $top; proc; flatten; opt_clean; dffunmap; \
+    $unit_file $out/${unit}_mutant.sv formal/$miter; hierarchy -top $top; proc; flatten; memory; opt_clean; dffunmap; \
     write_json $out/read.json" > /dev/null 2>&1 || fail "reading the sources, see $out/read.log"
 python3 formal/ungate.py "$out/read.json" "$out/single_clock.json" "$top" ICGx1_ASAP7_75t_R \
     --share-start u_written u_mutant > "$out/ungate.log" 2>&1 || fail "$(tail -1 "$out/ungate.log")"

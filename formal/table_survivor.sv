@@ -12,7 +12,9 @@ module table_survivor
   import cas_pkg::*;
 #(
   parameter int TABLE_DEPTH = 26,
-  parameter int ENTRY = 3
+  parameter int ENTRY = 3,
+  parameter bit ACTIVE_WIDENED = 1'b0,
+  parameter bit FROM_RESET = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -79,6 +81,13 @@ module table_survivor
                   pick_entry, pick_index, pick_port, pick_aged, pick_retried, table_full, table_active};
   end
 
+  // Where the mutant widens the group enable, the arbiter issues an entry only while it holds a lane
+  // (which arbiter_survivor asserts of the arbiter as written): the input is restricted so, by
+  // construction rather than by an assumption, which the register correspondence of the checker reads.
+  logic [TABLE_DEPTH-1:0] issue_entry_in;
+
+  assign issue_entry_in = ACTIVE_WIDENED ? (issue_entry & {TABLE_DEPTH{issue_pending}}) : issue_entry;
+
   assign written_out = g_copy[0].out;
   assign mutant_out = g_copy[1].out;
 
@@ -97,7 +106,7 @@ module table_survivor
     .rsp_valid, .rsp_id, .rsp_nack,
     .retire_valid (g_copy[0].retire_valid), .retire_index (g_copy[0].retire_index),
     .response_port (g_copy[0].response_port), .response_tag (g_copy[0].response_tag),
-    .fresh_hold, .issue_entry, .issue_pending, .slot_ok,
+    .fresh_hold, .issue_entry (issue_entry_in), .issue_pending, .slot_ok,
     .pick_valid (g_copy[0].pick_valid), .pick_entry (g_copy[0].pick_entry), .pick_index (g_copy[0].pick_index),
     .pick_port (g_copy[0].pick_port), .pick_aged (g_copy[0].pick_aged), .pick_retried (g_copy[0].pick_retried),
     .table_full (g_copy[0].table_full), .table_active (g_copy[0].table_active)
@@ -118,7 +127,7 @@ module table_survivor
     .rsp_valid, .rsp_id, .rsp_nack,
     .retire_valid (g_copy[1].retire_valid), .retire_index (g_copy[1].retire_index),
     .response_port (g_copy[1].response_port), .response_tag (g_copy[1].response_tag),
-    .fresh_hold, .issue_entry, .issue_pending, .slot_ok,
+    .fresh_hold, .issue_entry (issue_entry_in), .issue_pending, .slot_ok,
     .pick_valid (g_copy[1].pick_valid), .pick_entry (g_copy[1].pick_entry), .pick_index (g_copy[1].pick_index),
     .pick_port (g_copy[1].pick_port), .pick_aged (g_copy[1].pick_aged), .pick_retried (g_copy[1].pick_retried),
     .table_full (g_copy[1].table_full), .table_active (g_copy[1].table_active)
@@ -183,11 +192,35 @@ module table_survivor
     end
   end
 
-  // the two copies start from one arbitrary state, which the proof script gives them
+  // the two copies start from one arbitrary state, which the proof script gives them; with FROM_RESET
+  // they are reset in the first cycle, for a mutant that is equivalent only in states that a reset reaches
+  logic first = 1'b1;
+
+  always_ff @(posedge clk) begin
+    first <= 1'b0;
+  end
+
   always_comb begin
+    if (FROM_RESET & first) begin
+      assume (!rst_n);
+    end
     invariant_shared: assert (shared_equal);
     invariant_entries: assert (&entry_equal);
-    outputs_equal: assert (written_out == mutant_out);
+    outputs_equal: assert (written_out[OUT_W-1:1] == mutant_out[OUT_W-1:1]);
+    active_kept: assert ((written_out[0] == mutant_out[0]) | (ACTIVE_WIDENED & mutant_out[0]));
+  end
+
+  // Where the mutant widens the group enable, the table as written must raise it with every output that
+  // the arbiter and the retry queue read under their own group gates (arbiter_survivor and
+  // queue_survivor assume this).
+  if (ACTIVE_WIDENED) begin : g_widened
+    always_comb begin
+      fresh_raises_active: assert (~g_copy[0].fresh_valid | g_copy[0].table_active);
+      pick_raises_active: assert (~g_copy[0].pick_valid | g_copy[0].table_active);
+      lane_raises_active: assert (~g_copy[0].lane_taken | g_copy[0].table_active);
+      link_raises_active: assert (~(g_copy[0].link_write | g_copy[0].link_read) | g_copy[0].table_active);
+      retire_raises_active: assert (~g_copy[0].retire_valid | g_copy[0].table_active);
+    end
   end
 
 endmodule
