@@ -1,5 +1,10 @@
 set level_dir $::env(LEVEL_DIR)
 set corner $::env(FLAT_CORNER)
+# reports of a mode other than the functional one carry its name
+set tag $corner
+if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne "func"} {
+    set tag $::env(FLAT_MODE)_$corner
+}
 
 foreach lib [concat $::env(LIB_FILES) $::env(BLOCK_LIB_FILES)] {
     read_liberty $lib
@@ -29,33 +34,10 @@ if {![llength $instances]} {
     error "no instance of $::env(FLAT_BLOCKS) in $::env(DESIGN_NAME)"
 }
 
-# A driver without parasitics counts only where its net has a load: unused outputs (spare register file
-# bits, unconnected full adder carries) have no wire.
+# every loaded net has parasitics
 set failures {}
-sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set missing 0
-foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name] || [string match *:* $name]} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-        set pin [get_ports -quiet $name]
-    }
-    if {![llength $pin]} {
-        puts "no parasitics: $name"
-        incr missing
-        continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
-            + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
-        puts "no parasitics: $name"
-        incr missing
-    }
-}
-if {$missing || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+source checks/annotation.tcl
+if {![all_loaded_nets_annotated]} {
     lappend failures "nets without parasitics"
 }
 
@@ -79,16 +61,22 @@ foreach pin [all_registers -clock_pins] {
 }
 
 set report [open $::env(FLAT_REPORT) w]
-puts $report "flat timing at $corner: [llength $instances] block instances"
+puts $report "flat timing at $tag: [llength $instances] block instances"
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts $report [format "setup WNS %.1f ps, TNS %.1f ps" $setup [total_negative_slack -max]]
 puts $report [format "hold WNS %.1f ps, TNS %.1f ps" $hold [total_negative_slack -min]]
-if {$setup < 0} {
-    lappend failures "setup"
-}
-if {$hold < 0} {
-    lappend failures "hold"
+# In the shift mode the port budgets count from the mean of every register of the flat design, the
+# blocks' among them, while the top's sign-off, which reads the blocks as their views, counts them from the
+# top's own registers. There only the scan_en paths and the clock latencies are judged, and the worst
+# slacks are reported.
+if {$tag eq $corner} {
+    if {$setup < 0} {
+        lappend failures "setup"
+    }
+    if {$hold < 0} {
+        lappend failures "hold"
+    }
 }
 
 # Each block's registers must see the top's mean register latency within CLOCK_MATCH ps.
@@ -103,11 +91,61 @@ foreach inst $instances {
     }
 }
 
+# In the shift mode scan_en is data against scan_clk: its worst setup and hold slack, and the latest
+# arrival and the largest slew at the pins where its tree ends (scan enables and clock-gate test enables).
+if {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) eq "shift"} {
+    # every scan flop's scan enable and every clock gate's test enable, in the top and in each block instance
+    set ends [get_pins -hierarchical */SE]
+    set latest 0.0
+    set latest_pin ""
+    set slowest 0.0
+    set slowest_pin ""
+    set untimed 0
+    foreach pin $ends {
+        if {![string is double -strict [get_property $pin arrival_max_rise]]} {
+            incr untimed
+        }
+        foreach edge {rise fall} {
+            set arrival [get_property $pin arrival_max_$edge]
+            if {[string is double -strict $arrival] && $arrival > $latest} {
+                set latest $arrival
+                set latest_pin [get_full_name $pin]
+            }
+            set slew [get_property $pin slew_max_$edge]
+            if {[string is double -strict $slew] && $slew > $slowest} {
+                set slowest $slew
+                set slowest_pin [get_full_name $pin]
+            }
+        }
+    }
+    if {![llength $ends] || $latest_pin eq "" || $slowest_pin eq ""} {
+        lappend failures "scan_en reaches no timed pin"
+    } elseif {$untimed} {
+        lappend failures "$untimed scan enable pins without an arrival"
+    } else {
+        foreach check {max min} name {setup hold} {
+            set path [find_timing_paths -from [get_ports scan_en] -path_delay $check -group_path_count 1]
+            if {![llength $path]} {
+                lappend failures "no $name path from scan_en"
+                continue
+            }
+            set slack [get_property [lindex $path 0] slack]
+            puts $report [format "scan_en %s worst slack %.1f ps, at %s" $name $slack \
+                [get_full_name [get_property [lindex $path 0] endpoint]]]
+            if {$slack < 0} {
+                lappend failures "scan_en $name"
+            }
+        }
+        puts $report [format "scan_en: %d scan and test enable pins; latest arrival %.1f ps at %s; largest slew %.1f ps at %s" \
+            [llength $ends] $latest $latest_pin $slowest $slowest_pin]
+    }
+}
+
 set report_dir [file dirname $::env(FLAT_REPORT)]
-report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/flat_setup_$corner.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/flat_hold_$corner.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/flat_setup_$tag.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/flat_hold_$tag.rpt
 puts $report "result: [expr {[llength $failures] ? "FAIL ([join $failures {, }])" : "pass"}]"
 close $report
 if {[llength $failures]} {
-    error "flat timing at $corner fails: [join $failures {, }]"
+    error "flat timing at $tag fails: [join $failures {, }]"
 }

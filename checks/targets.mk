@@ -1,4 +1,4 @@
-.PHONY: checks-targets check-scan check-scan-fault check-reset-x check-reset-x-fault check-slvt check-utilization \
+.PHONY: checks-targets check-handoff-timing-fault check-scan check-scan-fault check-reset-x check-reset-x-fault check-slvt check-utilization \
         check-channels check-derates check-idle-power check-slvt-fault check-utilization-fault check-channels-fault \
         check-derates-fault check-idle-power-fault
 
@@ -35,6 +35,10 @@ check-channels: ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-$@
 check-slvt-fault check-utilization-fault check-derates-fault check-idle-power-fault: ; \
     $(MAKE) --no-print-directory LEVEL=cas_slice level-$@
 check-channels-fault: ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-$@
+# the hand-off folder read alone, and the placed cells by kind
+check-handoff-timing-%: ; $(MAKE) --no-print-directory LEVEL=$* level-check-handoff-timing
+cell-kinds-%: ; $(MAKE) --no-print-directory LEVEL=$* level-cell-kinds
+check-handoff-timing-fault: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-$@
 
 # every check at both levels; one that cannot run fails, and the others still run
 CHECK_TARGETS = check-scan-cas_slice check-scan-cas_sequencer check-scan-fault check-reset-x check-reset-x-fault \
@@ -216,6 +220,42 @@ level-check-idle-power-fault: | $(FAULT_DIR)
 	ln -sf $(abspath $(CHECK_LEVEL_DIR)/power/full.vcd) $(FAULT_DIR)/power/idle.vcd
 	$(call must_fail,DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) WINDOW_DIR=$(FAULT_DIR)/power VCD_SCOPE=$(POWER_SCOPE) \
 	    IDLE_LIMIT=$(IDLE_LIMIT) $(call openroad_script,checks/idle_power.tcl),$(FAULT_DIR)/idle_power.log,idle_power_pct)
+# The hand-off read as chip integration would: each mode at SS, TT and FF in a fresh OpenSTA session of its
+# own, with the kit's Liberty, the register file's view and, at the top, the slices' views from the same
+# folder. Each worst slack is set beside the signed-off one.
+HANDOFF_LEVEL_DIR = $(BUILD)/handoff/$(LEVEL)
+HANDOFF_CHECK_DIR = $(CHECK_LEVEL_DIR)/handoff
+HANDOFF_CORNERS = ss tt ff
+handoff_libs = $($(call upper,$(1))_LIB_FILES) $(KIT_MACRO_LIB_FILES) \
+    $(foreach block,$(BLOCKS),$(BUILD)/handoff/$(block)/$(block).$(1).lib)
+upper = $(shell echo $(1) | tr a-z A-Z)
+# level folder, mode, corner, SDC, report
+handoff_timing = HANDOFF_LEVEL_DIR=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(strip $(4)) \
+    HANDOFF_LIBS="$(call handoff_libs,$(3))" HANDOFF_REPORT=$(strip $(5)) \
+    sta -no_init -no_splash -threads $(TOOL_THREADS) -exit checks/handoff_timing.tcl
+level-check-handoff-timing: | $(CHECK_LEVEL_DIR)
+	$(call have_inputs,$(HANDOFF_LEVEL_DIR)/$(DESIGN_NAME).v $(HANDOFF_LEVEL_DIR)/$(DESIGN_NAME).spef \
+	    $(foreach mode,func shift,$(HANDOFF_LEVEL_DIR)/$(DESIGN_NAME).$(mode).sdc) $(BUILD)/signoff/$(LEVEL)/report.json)
+	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_timing,$(HANDOFF_LEVEL_DIR),$(mode),$(corner),$(HANDOFF_LEVEL_DIR)/$(DESIGN_NAME).$(mode).sdc,\
+	    $(HANDOFF_CHECK_DIR)/$(mode).$(corner).txt) > $(HANDOFF_CHECK_DIR)/$(mode).$(corner).log 2>&1 || \
+	    { tail -20 $(HANDOFF_CHECK_DIR)/$(mode).$(corner).log; exit 1; };))
+	python3 checks/handoff_compare.py $(BUILD)/signoff/$(LEVEL)/report.json $(HANDOFF_CHECK_DIR)/*.txt \
+	    > $(CHECK_LEVEL_DIR)/handoff_timing.txt; status=$$?; cat $(CHECK_LEVEL_DIR)/handoff_timing.txt; exit $$status
+
+# the project's own SDC, which sources the port-budget helper and reads flow variables, must fail
+level-check-handoff-timing-fault: | $(FAULT_DIR)
+	$(call have_inputs,$(HANDOFF_LEVEL_DIR)/$(DESIGN_NAME).v $(HANDOFF_LEVEL_DIR)/$(DESIGN_NAME).spef)
+	$(call must_fail,$(call handoff_timing,$(HANDOFF_LEVEL_DIR),func,ss,$(SDC_FILE),$(FAULT_DIR)/handoff_timing.txt),\
+	    $(FAULT_DIR)/handoff_timing.log,handoff_sdc)
+
+# the placed cells of the routed checkpoint by kind
+level-cell-kinds: | $(CHECK_LEVEL_DIR)
+	$(call have_inputs,$(B)/10_finish.odb)
+	CELL_KINDS_ODB=$(B)/10_finish.odb CELL_KINDS_REPORT=$(CHECK_LEVEL_DIR)/cell_kinds.txt \
+	    $(call layout_stage,checks/cell_kinds.tcl,$(CHECK_LEVEL_DIR)/cell_kinds.log)
+	cat $(CHECK_LEVEL_DIR)/cell_kinds.txt
 endif
 
 # the simulator's rules come last, since they take the level's netlist and cell models from above

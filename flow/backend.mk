@@ -1,6 +1,6 @@
 .PHONY: level-cts level-global-route level-route level-eco level-finish level-gds level-final-picture \
         level-check-clock-layers level-check-clock-layers-fault level-equivalence-final level-flat-timing \
-        level-flat-timing-fault
+        level-flat-timing-fault level-flat-timing-shift-fault
 
 export FF_LIB_FILES
 FLOW_VARS += FF_LIB_FILES $(BACKEND_VARS)
@@ -51,6 +51,16 @@ $(B)/final.def $(B)/final.v $(B)/final.spef: $(B)/10_finish.odb
 # the level above takes its views from the routed checkpoint
 VIEW_STAGE = 10_finish
 
+# Constraints for the hand-off: each mode's SDC as signed off, applied to the routed checkpoint and written
+# out so that it reads alone. The project's own SDCs stay as they are for the flow.
+HANDOFF_MODES = func shift
+$(B)/handoff_sdc.sum: $(B)/10_finish.sum FORCE
+	@$(call content_sum,$(B)/10_finish.sum flow/handoff_sdc.tcl $(STAGE_COMMON) $(BACKEND_SOURCES),$(LEVEL_VARS))
+$(B)/handoff_sdc/$(DESIGN_NAME).%.sdc: $(B)/handoff_sdc.sum | $(B)/10_finish.odb $(B)/final.spef $(B)/logs
+	mkdir -p $(B)/handoff_sdc
+	HANDOFF_MODE=$* HANDOFF_SDC=$@ $(call layout_stage,flow/handoff_sdc.tcl,$(B)/logs/handoff_sdc_$*.log)
+level-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(B)/handoff_sdc/$(DESIGN_NAME).$(mode).sdc)
+
 # stream of the routed DEF with the cells' layouts; the reader takes relative paths from the DEF's folder
 $(B)/final.gds: $(B)/final.def flow/gds_merge.py $(GDS_FILES)
 	klayout -zz -r flow/gds_merge.py -rd design=$(B)/final.def -rd out=$(B)/final.tmp.gds -rd tech=$(KLAYOUT_TECH) \
@@ -96,13 +106,20 @@ ifdef BLOCKS
 FLAT_CORNERS ?= ss ff
 CLOCK_MATCH ?= 30
 FLAT_INPUTS = $(B)/final.v $(B)/final.spef $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.v $(BUILD)/$(block)/final.spef)
-$(B)/reports/flat_timing_%.rpt: $(FLAT_INPUTS) checks/flat_timing.tcl $(LEVEL_SDC) | $(B)/reports $(B)/logs
+$(B)/reports/flat_timing_%.rpt: $(FLAT_INPUTS) checks/flat_timing.tcl checks/annotation.tcl $(LEVEL_SDC) | $(B)/reports $(B)/logs
 	FLAT_CORNER=$* FLAT_REPORT=$@.tmp FLAT_BUILD=$(BUILD) FLAT_BLOCKS="$(BLOCKS)" CLOCK_MATCH=$(CLOCK_MATCH) \
 	    BLOCK_LIB_FILES="$(KIT_MACRO_LIB_FILES)" \
 	    LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
 	    $(call layout_stage,checks/flat_timing.tcl,$(B)/logs/flat_timing_$*.log)
 	mv -f $@.tmp $@
-level-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(B)/reports/flat_timing_$(corner).rpt)
+# the shift mode, where scan_en is data, with its figures
+$(B)/reports/flat_timing_shift_%.rpt: $(FLAT_INPUTS) checks/flat_timing.tcl checks/annotation.tcl $(LEVEL_SDC) | $(B)/reports $(B)/logs
+	FLAT_CORNER=$* FLAT_MODE=shift SDC_FILE=sdc/$(LEVEL).shift.sdc FLAT_REPORT=$@.tmp FLAT_BUILD=$(BUILD) \
+	    FLAT_BLOCKS="$(BLOCKS)" CLOCK_MATCH=$(CLOCK_MATCH) BLOCK_LIB_FILES="$(KIT_MACRO_LIB_FILES)" \
+	    LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
+	    $(call layout_stage,checks/flat_timing.tcl,$(B)/logs/flat_timing_shift_$*.log)
+	mv -f $@.tmp $@
+level-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(B)/reports/flat_timing_$(corner).rpt $(B)/reports/flat_timing_shift_$(corner).rpt)
 	@cat $^
 
 # constraints with 60 ps of hold uncertainty must fail at FF
@@ -118,4 +135,19 @@ level-flat-timing-fault: $(FLAT_INPUTS) | $(B)/logs
 	grep -H '^hold\|^result' $(B)/faults/flat_timing_ff.rpt
 	grep -q '^result: FAIL (.*hold' $(B)/faults/flat_timing_ff.rpt
 	@echo "flat timing fails on a hold miss"
+
+# in the shift mode, constraints with 100 ps of hold uncertainty must fail the scan_en paths at FF
+level-flat-timing-shift-fault: $(FLAT_INPUTS) | $(B)/logs
+	mkdir -p $(B)/faults
+	{ sed "s#^set sdc_dir .*#set sdc_dir $(CURDIR)/sdc#" sdc/$(LEVEL).shift.sdc; echo 'set_clock_uncertainty -hold 100 [all_clocks]'; } \
+	    > $(B)/faults/shift_hold_uncertainty.sdc
+	rm -f $(B)/faults/flat_timing_shift_ff.rpt
+	if ( SDC_FILE=$(B)/faults/shift_hold_uncertainty.sdc FLAT_MODE=shift FLAT_CORNER=ff \
+	    FLAT_REPORT=$(B)/faults/flat_timing_shift_ff.rpt FLAT_BUILD=$(BUILD) FLAT_BLOCKS="$(BLOCKS)" CLOCK_MATCH=$(CLOCK_MATCH) \
+	    BLOCK_LIB_FILES="$(KIT_MACRO_LIB_FILES)" LIB_FILES="$(FF_LIB_FILES)" \
+	    $(call layout_stage,checks/flat_timing.tcl,$(B)/logs/flat_timing_shift_fault.log) ) > /dev/null; then \
+	    echo "flat timing passed scan_en with 100 ps of hold uncertainty"; exit 1; fi
+	grep -H '^scan_en\|^result' $(B)/faults/flat_timing_shift_ff.rpt
+	grep -q '^result: FAIL (.*scan_en hold' $(B)/faults/flat_timing_shift_ff.rpt
+	@echo "flat timing fails on a scan_en hold miss"
 endif

@@ -1,5 +1,5 @@
 .PHONY: floorplan place picture equivalence route finish check-clock-layers check-clock-layers-fault \
-        equivalence-final flat-timing flat-timing-fault FORCE
+        equivalence-final flat-timing flat-timing-fault flat-timing-shift-fault FORCE
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -27,11 +27,12 @@ views: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-views
 route finish check-clock-layers check-clock-layers-fault equivalence-final: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-$@
 flat-timing: finish-cas_sequencer ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-flat-timing
 flat-timing-fault: ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-flat-timing-fault
+flat-timing-shift-fault: ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-flat-timing-shift-fault
 
 # the same targets for a named level, one pattern rule each, since a pattern rule with several targets
 # makes them all in one run
 LEVEL_TARGETS = floorplan place picture synth equivalence views cts global-route route finish check-clock-layers \
-                check-clock-layers-fault equivalence-final
+                check-clock-layers-fault equivalence-final handoff-sdc
 $(foreach target,$(LEVEL_TARGETS),$(eval $(target)-%: ; $$(MAKE) --no-print-directory LEVEL=$$* level-$(target)))
 
 # the top takes the slice's abstract and timing views, which the slice's own run writes, and its GDS
