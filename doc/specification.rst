@@ -718,9 +718,16 @@ a register-to-register path of one ``core_clk`` period at most.
      - core to AXI
      - a level, held until the core sees the request end
 
-In shift mode ``scan_en`` is 1, every clock gate is held open by its test
-enable, and the AXI registers shift on ``scan_clk`` through their gate. No
-``axil_clk`` is defined in that mode.
+In shift mode ``scan_en`` is 1 while the chains shift, every clock gate is
+held open by its test enable, and the AXI registers shift on ``scan_clk``
+through their gate. No ``axil_clk`` is defined in that mode. The capture
+edge after the last shift follows the fall of ``scan_en`` within one
+``scan_clk`` period, so the shift mode times ``scan_en`` as data against
+``scan_clk``, setup and hold, with the scan ports' budget of 2.5 ns at the
+top and 2.55 ns at the slice pin: through the port, the band's scan enable
+tree, each slice's own branch and the scan enable pins of the scan flops
+and the test enables of the clock gates. The functional mode holds
+``scan_en`` at 0.
 
 Clock tree
 ~~~~~~~~~~
@@ -1098,9 +1105,9 @@ aging. Figures that rest on that view are estimates.
 RVT gives the flip-flops and the clock tree. LVT and SLVT serve timing
 repair, with SLVT at most 32% of the cells.
 
-The only timing exceptions are the case analysis on ``scan_en``, 0 in func
-and 1 in shift. The paths between ``core_clk`` and ``axil_clk`` are timed
-as ordinary single-cycle paths.
+The only timing exception is the case analysis that holds ``scan_en`` at 0
+in func; in shift it is timed as data. The paths between ``core_clk`` and
+``axil_clk`` are timed as ordinary single-cycle paths.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
@@ -1140,6 +1147,10 @@ minimum delays are 0.
      - ``scan_clk``
      - 2,500 ps
      - 2,500 ps
+   * - ``scan_en``, shift
+     - ``scan_clk``
+     - 2,500 ps
+     -
 
 In shift mode the functional ports keep the same delays against
 ``scan_clk``. Every cluster port output comes from a register, and every
@@ -1219,6 +1230,11 @@ uncertainty, 1,212 ps.
      - the top's 2,500 ps and 50 ps
      - 2,550 ps
      - 2,550 ps
+     -
+   * - ``scan_en``, shift
+     - the top's 2,500 ps and 50 ps
+     - 2,550 ps
+     -
      -
 
 The outputs leave registers at the north edge, and 212 ps covers the clock
