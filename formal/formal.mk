@@ -3,7 +3,7 @@
 # They run in CI; each takes a few minutes at most.
 .PHONY: proofs proof-table proof-ingress proof-table-fault proof-ingress-fault proof-table-widened \
         proof-table-widened-successor proof-arbiter-gate proof-queue-gate proof-table-widened-fault \
-        proof-arbiter-gate-fault proof-queue-gate-fault
+        proof-arbiter-gate-fault proof-queue-gate-fault proof-sram-write-pin proof-sram-write-pin-fault
 
 FORMAL_DIR = $(BUILD)/formal
 PROOF_SECONDS ?= 900
@@ -13,7 +13,8 @@ prove = formal/prove.sh $(FORMAL_DIR)/$(1)
 
 # proof-table-widened-successor is left out: neither engine decided it in 600 s each (an open item)
 proofs: proof-table proof-ingress proof-table-fault proof-ingress-fault proof-table-widened \
-        proof-arbiter-gate proof-queue-gate proof-table-widened-fault proof-arbiter-gate-fault proof-queue-gate-fault
+        proof-arbiter-gate proof-queue-gate proof-table-widened-fault proof-arbiter-gate-fault proof-queue-gate-fault \
+        proof-sram-write-pin proof-sram-write-pin-fault
 
 # slice mutant 104: the reset term of entry 3's state gate enable tied so that the enable is 1
 proof-table:
@@ -71,3 +72,14 @@ proof-arbiter-gate-fault:
 proof-queue-gate-fault:
 	$(call prove,queue_gate_fault) differs rtl/retry_queue.sv 51 '(~rst_n | table_active | ~spare_valid)' "(1'b0)" \
 	    queue_survivor.sv queue_survivor rtl/sram_128x64_2p.sv model/fakeregfile_128x64.sv
+
+# Top mutant 14 of the draw with seed 2 (in u_slice7's retry queue) ties the write enable pin of a register
+# file to 1; the write clock passes a gate with the same enable, so the pin adds nothing while the test
+# enable is 0. The fault case ties the pin to 0.
+proof-sram-write-pin:
+	$(call prove,sram_write_pin) proved rtl/sram_128x64_2p.sv 35 '(write_enable)' "(1'b1)" sram_survivor.sv \
+	    sram_survivor model/fakeregfile_128x64.sv
+
+proof-sram-write-pin-fault:
+	$(call prove,sram_write_pin_fault) differs rtl/sram_128x64_2p.sv 35 '(write_enable)' "(1'b0)" sram_survivor.sv \
+	    sram_survivor model/fakeregfile_128x64.sv

@@ -18,7 +18,7 @@ fail() { echo "proof $top: FAIL $*" | tee "$out/result.txt"; exit 1; }
 rm -rf "$out" && mkdir -p "$out" || exit 1
 
 # the mutant: one line changed, and the module renamed
-sed -e "s/^module $unit\$/module ${unit}_mutant/" -e "${line}s/$from/$to/" "$unit_file" > "$out/${unit}_mutant.sv"
+sed -e "s/^module $unit\\b/module ${unit}_mutant/" -e "${line}s/$from/$to/" "$unit_file" > "$out/${unit}_mutant.sv"
 changed=$(diff "$unit_file" "$out/${unit}_mutant.sv" | grep -c '^>')
 [ "$changed" -eq 2 ] || fail "the mutant differs from $unit_file in $changed lines, not the module line and line $line"
 
