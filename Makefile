@@ -33,15 +33,14 @@ ci:
 	$(MAKE) place-cas_sequencer
 	$(SIGNOFF) run signoff/cas_sequencer.toml --early $(BUILD)/cas_sequencer/placed.def --out $(CI_DIR)/top_early
 
-# every level from a clean checkout to GDS, the whole sign-off runs at the release bars and the own checks;
-# the flat timing runs two sessions at a time
+# every level from a clean checkout to GDS, the whole sign-off runs at the release bars and the own checks
 SIGNOFF_DIR = $(BUILD)/signoff
 signoff:
 	$(MAKE) finish-cas_slice finish-cas_sequencer
 	$(SIGNOFF) run signoff/cas_slice.toml --release --out $(SIGNOFF_DIR)/cas_slice
 	$(SIGNOFF) run signoff/cas_sequencer.toml --release --out $(SIGNOFF_DIR)/cas_sequencer
-	$(MAKE) -j2 flat-timing flat-timing-fault flat-timing-shift-fault
-	$(MAKE) check-clock-layers check-clock-layers-cas_sequencer check-clock-layers-fault
+	$(MAKE) flat-timing flat-timing-fault flat-timing-shift-fault check-clock-layers check-clock-layers-cas_sequencer \
+	    check-clock-layers-fault
 	$(MAKE) checks-targets
 	$(MAKE) cell-kinds-cas_slice cell-kinds-cas_sequencer
 

@@ -25,7 +25,8 @@ views: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-views
 
 # clock tree, routing and finishing
 route finish check-clock-layers check-clock-layers-fault equivalence-final: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-$@
-flat-timing: finish-cas_sequencer ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-flat-timing
+# two timing sessions at a time, in one make of the level: two makes of one level would race on its files
+flat-timing: finish-cas_sequencer ; $(MAKE) -j2 --no-print-directory LEVEL=cas_sequencer level-flat-timing
 flat-timing-fault: ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-flat-timing-fault
 flat-timing-shift-fault: ; $(MAKE) --no-print-directory LEVEL=cas_sequencer level-flat-timing-shift-fault
 
