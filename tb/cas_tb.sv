@@ -745,13 +745,16 @@ module cas_tb;
     print_figure("slice_issue_pct", 100.0 * real'(issued) / real'(ISSUE_WINDOW));
     print_figure("slice_issue_mixed_pct", 100.0 * real'(bank_issues[ISSUE_SLICE]) / real'(MIXED_WINDOW));
     print_figure("fresh_latency_cycles", real'(most));
-    // the specification's throughput and latency targets hold in every run of this test
-    if (100.0 * real'(accepted) / real'(NUM_PORTS * ACCEPT_WINDOW) < 98.0)
-      fail($sformatf("the ports accepted %0d of %0d offers, under 98%%", accepted, NUM_PORTS * ACCEPT_WINDOW));
-    if (100.0 * real'(issued) / real'(ISSUE_WINDOW) < 99.0)
-      fail($sformatf("slice %0d issued %0d lanes in %0d cycles, under 99%%", ISSUE_SLICE, issued, ISSUE_WINDOW));
-    if (most > 8)
-      fail($sformatf("a fresh lane waited %0d cycles to issue, over 8", most));
+    // The specification's throughput and latency targets hold in every run of this test, except one that
+    // only drives activity and says so with +no_targets (the idle-power check's run on a layout netlist).
+    if (!$test$plusargs("no_targets")) begin
+      if (100.0 * real'(accepted) / real'(NUM_PORTS * ACCEPT_WINDOW) < 98.0)
+        fail($sformatf("the ports accepted %0d of %0d offers, under 98%%", accepted, NUM_PORTS * ACCEPT_WINDOW));
+      if (100.0 * real'(issued) / real'(ISSUE_WINDOW) < 99.0)
+        fail($sformatf("slice %0d issued %0d lanes in %0d cycles, under 99%%", ISSUE_SLICE, issued, ISSUE_WINDOW));
+      if (most > 8)
+        fail($sformatf("a fresh lane waited %0d cycles to issue, over 8", most));
+    end
     print_figure("full_start_ns", full_start);
     print_figure("full_end_ns", full_end);
     print_figure("idle_start_ns", idle_start);
