@@ -10,7 +10,8 @@ ifdef LEVEL
 # The workload run of the rtl bench with the level's layout netlist in place of its own rtl (slice 0, or the
 # top's own cells with the slices as rtl). The netlist and its cells are compiled into a library of their own,
 # and a configuration binds the instance to it. The dump goes two levels down, to the pins of the cells,
-# because the power analysis annotates pins and ignores a net's own activity. The run follows the content of
+# because the power analysis annotates pins and ignores a net's own activity. The run only drives activity, so
+# it leaves the bench's throughput targets out (+no_targets), which the bench check judges. The run follows the content of
 # the netlist and never builds one.
 WORKLOAD_DIR = $(CHECK_LEVEL_DIR)/workload
 WORKLOAD_INSTANCE = $(if $(BLOCKS),cas_tb.dut,cas_tb.dut.u_slice0)
@@ -31,7 +32,7 @@ $(B)/workload.vcd $(B)/workload.log &: $(B)/workload.sum $(CHECK_CELL_MODELS)
 	    -work work $(WORKLOAD_SOURCES) $(CHECK_MACRO_MODELS) -v $(CELL_MODEL_DIR)/cells_R.v \
 	    $(WORKLOAD_DIR)/workload_dump.sv $(WORKLOAD_DIR)/workload_config.sv \
 	    -work gate $(LAYOUT_NETLIST) $(addprefix -v ,$(CHECK_CELL_MODELS)) \
-	    --top workload_config +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(WORKLOAD_DIR)/run.log 2>&1; \
+	    --top workload_config +test=workload +no_targets +period_ns=$(BENCH_PERIOD_NS) > $(WORKLOAD_DIR)/run.log 2>&1; \
 	    status=$$?; grep -E '^(FIGURE|test|BENCH)' $(WORKLOAD_DIR)/run.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(WORKLOAD_DIR)/run.log; then \
 	        echo "FAIL workload run on $(LAYOUT_NETLIST)"; rm -f $(B)/workload.vcd; exit 1; fi
