@@ -22,7 +22,7 @@ foreach line [split [read $channel] \n] {
     # names in braces are quoted, and may hold any character
     regsub -all {\{[^{}]*\}} $line {{}} bare
     if {![regexp {^\s*(current_design|create_clock|create_generated_clock|set_\w+|group_path)\M} $bare] \
-            || [regexp {\$|::|\m(source|exec|open|file|info|if|proc)\M} $bare]} {
+            || [regexp {\$|::|(^|\[)\s*(source|exec|open|file|info|if|proc)\M} $bare]} {
         lappend failures "$sdc line $number is not a plain constraint: [string range $line 0 80]"
     }
 }
