@@ -3,7 +3,8 @@
 # They run in CI; each takes a few minutes at most.
 .PHONY: proofs proof-table proof-ingress proof-table-fault proof-ingress-fault proof-table-widened \
         proof-table-widened-successor proof-arbiter-gate proof-queue-gate proof-table-widened-fault \
-        proof-arbiter-gate-fault proof-queue-gate-fault proof-sram-write-pin proof-sram-write-pin-fault
+        proof-arbiter-gate-fault proof-queue-gate-fault proof-sram-write-pin proof-sram-write-pin-fault \
+        proof-sram-read-pin proof-sram-read-pin-fault
 
 FORMAL_DIR = $(BUILD)/formal
 PROOF_SECONDS ?= 900
@@ -14,7 +15,7 @@ prove = formal/prove.sh $(FORMAL_DIR)/$(1)
 # proof-table-widened-successor is left out: neither engine decided it in 600 s each (an open item)
 proofs: proof-table proof-ingress proof-table-fault proof-ingress-fault proof-table-widened \
         proof-arbiter-gate proof-queue-gate proof-table-widened-fault proof-arbiter-gate-fault proof-queue-gate-fault \
-        proof-sram-write-pin proof-sram-write-pin-fault
+        proof-sram-write-pin proof-sram-write-pin-fault proof-sram-read-pin proof-sram-read-pin-fault
 
 # slice mutant 104: the reset term of entry 3's state gate enable tied so that the enable is 1
 proof-table:
@@ -82,4 +83,14 @@ proof-sram-write-pin:
 
 proof-sram-write-pin-fault:
 	$(call prove,sram_write_pin_fault) differs rtl/sram_128x64_2p.sv 35 '(write_enable)' "(1'b0)" sram_survivor.sv \
+	    sram_survivor model/fakeregfile_128x64.sv
+
+# Slice mutant 9 of the draw with seed 3 ties the read enable pin of a register file to 1 in the same way,
+# behind the read gate of the same enable; the fault case ties it to 0.
+proof-sram-read-pin:
+	$(call prove,sram_read_pin) proved rtl/sram_128x64_2p.sv 31 '(read_enable)' "(1'b1)" sram_survivor.sv \
+	    sram_survivor model/fakeregfile_128x64.sv
+
+proof-sram-read-pin-fault:
+	$(call prove,sram_read_pin_fault) differs rtl/sram_128x64_2p.sv 31 '(read_enable)' "(1'b0)" sram_survivor.sv \
 	    sram_survivor model/fakeregfile_128x64.sv
