@@ -1,6 +1,6 @@
 # Equivalence proofs of the mutants that survive the sign-off mutant run, each with a fault case: a
 # mutant of the same unit that is known to differ, for which the same flow has to find a counterexample.
-# They run in CI; each takes a few minutes at most.
+# They run in CI; each takes a few minutes at most, the retry queue's about eight.
 .PHONY: proofs proof-table proof-ingress proof-table-fault proof-ingress-fault proof-table-widened \
         proof-table-widened-successor proof-arbiter-gate proof-queue-gate proof-table-widened-fault \
         proof-arbiter-gate-fault proof-queue-gate-fault proof-sram-write-pin proof-sram-write-pin-fault \
@@ -12,7 +12,7 @@ export PROOF_SECONDS
 TABLE_DEPTH_OF_SLICE = $(shell sed -n 's/^ *parameter int TABLE_DEPTH = \([0-9]*\).*/\1/p' rtl/cas_slice.sv)
 prove = formal/prove.sh $(FORMAL_DIR)/$(1)
 
-# proof-table-widened-successor is left out: neither engine decided it in 600 s each (an open item)
+# proof-table-widened-successor is left out: neither engine decides it (an open item)
 proofs: proof-table proof-ingress proof-table-fault proof-ingress-fault proof-table-widened \
         proof-arbiter-gate proof-queue-gate proof-table-widened-fault proof-arbiter-gate-fault proof-queue-gate-fault \
         proof-sram-write-pin proof-sram-write-pin-fault proof-sram-read-pin proof-sram-read-pin-fault
