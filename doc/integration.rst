@@ -28,7 +28,7 @@ both resets. A missing or doubled phase stops or speeds up ``axil_clk`` and
 corrupts AXI transfers in progress.
 
 In scan shift mode, with ``scan_en`` at 1, the AXI clock gate passes every
-``core_clk`` pulse, and ``core_clk`` runs at 100 MHz.
+``core_clk`` pulse, and ``core_clk`` runs at 100 MHz as ``scan_clk``.
 
 Resets
 ------
@@ -102,7 +102,12 @@ at most 700 flops. Chain c of slice s is on ``scan_in[s*14+c]`` and
 bank pins. The top's chains are bits 112 to 117, on the east edge. Each scan
 flop inverts, so a chain with an odd number of flops returns the inverted
 pattern. The slice's chains hold 639 or 640 flops. ``scan_en`` must be 0 in
-functional operation.
+functional operation. In shift mode it is data: the capture edge after the
+last shift follows its fall within one ``scan_clk`` period, so the SoC
+drives it like the scan inputs, within 2.5 ns of the mean clock arrival at
+the block's registers and with no hold requirement beyond that arrival. The
+shift mode's SDC times it, setup and hold, through the band's scan enable
+tree and each slice's branch to every scan flop and clock-gate test enable.
 
 Power
 -----
@@ -117,10 +122,90 @@ slices. Each SRAM macro is counted at 3 mW.
 Hand-off
 --------
 
-The block is delivered with its GDS, LEF, Liberty views of each corner,
-netlist, SPEF, SDC of each mode, and the grade set-up script, with the
-clock-layer and idle-power reports. The slice's own views are included for
-the top's flat timing. Each Liberty view is written with only its own
-corner's libraries loaded, and from constraints without a driving cell on
-the clock port, so its arcs carry neither another corner's delays nor that
-driver's. ``SHA256SUMS`` lists a checksum of every delivered file.
+``make handoff`` writes the block to ``build/handoff``, one folder a level
+and the grade set-up, with ``SHA256SUMS`` listing a checksum of every
+file. Each level's folder holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Content
+   * - ``<level>.gds``, ``<level>.def``, ``<level>.odb``
+     - the routed layout, with fill
+   * - ``<level>.lef``
+     - the abstract for the level above
+   * - ``<level>.v``
+     - the routed netlist, with tap and fill cells
+   * - ``<level>.spef``
+     - parasitics of the routed layout; the kit has one set of RC rules,
+       which serves every corner
+   * - ``<level>.ss.lib``, ``<level>.tt.lib``, ``<level>.ff.lib``
+     - timing views of the routed level
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - the signed-off constraints of each mode
+   * - ``reports/``
+     - the clock-layer report and the idle-power reports
+
+Each Liberty view is written with only its own corner's libraries loaded,
+and from constraints without a driving cell on the clock port, so its arcs
+carry neither another corner's delays nor that driver's.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+The delivered SDCs read alone: each was written from the routed database
+with the signed-off constraints applied, and holds only constraints, with
+every number resolved. Times are in ps and capacitances in fF, the units of
+the kit's Liberty. The project's own SDCs, which the layout flow reads, are
+not delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - Mode
+     - Corners
+   * - ``<level>.func.sdc``
+     - functional: ``core_clk`` at 1.25 ns, at the top ``axil_clk``
+       generated at the AXI clock gate, ``scan_en`` held at 0
+     - SS for setup, SS, TT and FF for hold
+   * - ``<level>.shift.sdc``
+     - scan shift: ``scan_clk`` at 10 ns on the ``core_clk`` port,
+       ``scan_en`` timed as data
+     - SS for setup, SS, TT and FF for hold
+
+One SDC serves every corner of its mode. Clocks are propagated. Each port
+delay counts from a reference pin, a register clock pin of the level at
+the mean clock arrival of its registers, so that the budget follows each
+corner's clock latency. Every input is driven by ``BUFx2_ASAP7_75t_R`` and
+every port loaded with 5 fF.
+
+The corners are the kit's SS, TT and FF NLDM libraries of the three
+threshold flavours, as ``grade/libs.mk`` lists them; SS is taken at
+0.63 V and 100 C. Each SDC carries the grade set-up's derates: cells 1.092
+late (5% on-chip variation and 4% aging) and 0.95 early, nets 1.05 late
+and 0.95 early, and the register file ``fakeregfile_128x64`` 1.144 late and
+0.90 early. Its limits are 100 ps of transition on data and 60 ps on
+clocks.
+
+The register file has only a typical view (0.7 V, 25 C), which serves at
+every corner. Paths through it, and the power and IR drop figures that
+count it, are estimates.
+
+At the top the slices are read as their views. A slice's view holds its
+pins' arcs with its own clock tree inside: the mean clock latency of its
+registers from its clock pin is 375.4 ps at SS, 276.1 ps at TT and 220.3 ps
+at FF (run 020, the slice's folder read alone). The top's tree reaches each
+slice clock pin earlier than the band's gates by that latency less the
+band's, as described above.
+
+Run 020 read each level's folder once in a fresh OpenSTA session a mode
+and corner (``make handoff``, its last step): the kit's Liberty, the
+register file's view, the level's netlist and SPEF, the delivered SDC and,
+at the top, the slices' views. Its worst slacks, beside the signed-off
+ones, are in the run record: the slice's lie within 4.3 ps of the
+sign-off's and the top's within 3.6 ps. They differ because the sign-off
+extracts its own parasitics and picks the reference pin at the one corner
+that it times, while the session reads the delivered SPEF, and the
+delivered SDC names the one pin nearest the mean at SS and FF together.

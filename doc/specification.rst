@@ -1570,7 +1570,9 @@ levels.
        port offers a lane every cycle to uniformly random banks with
        distinct addresses
      - at least 98%
-     - workload run: 98.36% (98.22% to 98.66% over seeds 1 to 8)
+     - workload run: 98.36% (98.22% to 98.66% over seeds 1 to 8); not
+       met on the four-state simulator's random stream of seed 1, which
+       gives 97.41% (run 020)
    * - ``slice_issue_pct``, CAS issued per cycle by one slice that all four
        ports load with distinct addresses at the longest bank round trip
      - at least 99%

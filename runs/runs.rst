@@ -203,3 +203,14 @@ of placed runs are with ideal clocks.
      - not recorded
      - 0
      - as 011
+   * - :doc:`020-release-1.0`
+     - both
+     - 8063d23
+     - empty build to GDS, whole sign-off of both levels at the release bars with the fault cases, PASS;
+       hand-off read alone
+     - +10.9 / +23.6
+     - 0
+     - +6.7 / +5.4
+     - 0 / 778 tracks over the adjusted capacity at global routing (none after detailed routing)
+     - 0
+     - placed 41,303 / 53,828 (by kind in the record)
