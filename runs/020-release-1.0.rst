@@ -8,14 +8,15 @@ same build, at commit 2871a71, in 19 minutes 58 seconds and ended with
 exit code 0. Commit 2871a71 changes after 8063d23 only the hand-off read
 check (a constraint's ``-source`` option was taken for a command), the
 proofs and the documents, none of which ``make signoff`` reads. CI (``.ci/run``)
-passed from a fresh clone of commit TBD_CI_COMMIT, which adds this record,
-with an empty home folder in TBD_CI_TIME.
+passed from a fresh clone of commit 5fdaff9, which adds this record,
+with an empty home folder in 31 minutes 41 seconds (and at commit
+2871a71 in 40 minutes 14 seconds).
 
 Since run 017 (commit 2534a30) the locked limits hold the outline at RTL
 freeze as die-area goals, the shift mode times ``scan_en`` as data,
 ``make signoff`` runs the sign-off at the release bars, the hand-off carries
 constraints that read alone and is read back in a fresh timing session,
-the testbench and the project's proofs answer the survivors of two more
+the testbench and the project's proofs answer some of the survivors of two more
 mutant draws, and the records give the router's overflow and the placed
 cells by kind.
 
@@ -432,7 +433,7 @@ Not covered
   24 and 96 of seed 2 (no test).
 - The workload's port acceptance on the four-state simulator's random
   stream of seed 1 is 97.41%, under the 98% target (98.36% on the bench
-  check's stream); ``make sim`` fails on that run.
+  check's stream); the four-state workload run, as ``make sim`` runs it, fails there.
 - The top's global routing overflow above.
 
 The routed top, byte for byte that of runs 016 and 017:
