@@ -28,6 +28,7 @@ module cas_bank
 
   int since_release = -1;
   bit low_before = 0;
+  bit seeded = 0;
   int held = 0;
   int owed = 0;
   int due[longint];
@@ -79,6 +80,13 @@ module cas_bank
     bit [DATA_W-1:0] old_value;
     bit nack;
     bit [ID_W-1:0] id;
+
+    // a simulator may seed the processes of every instance of a module alike, which gives all of them one
+    // random stream: each instance reseeds its own from its index in its first cycle
+    if (!seeded) begin
+      void'($urandom($urandom + INDEX * 32'h9e3779b9));
+      seeded = 1;
+    end
 
     if (!core_rst_n) begin
       // answers in flight and owed credits are dropped

@@ -24,6 +24,7 @@ module cas_cluster
 
   int since_release = -1;
   bit low_before = 0;
+  bit seeded = 0;
   bit taken_since_release = 0;
   bit pending = 0;
   lane_request_t current;
@@ -43,6 +44,13 @@ module cas_cluster
 
   always @(posedge core_clk) begin
     cas_lane lane;
+
+    // a simulator may seed the processes of every instance of a module alike, which gives all of them one
+    // random stream: each instance reseeds its own from its index in its first cycle
+    if (!seeded) begin
+      void'($urandom($urandom + INDEX * 32'h9e3779b9));
+      seeded = 1;
+    end
 
     if (!core_rst_n) begin
       if (low_before) begin
