@@ -130,6 +130,7 @@ module cas_bank
         fail($sformatf("bank %0d counts %0d credits at the slice", INDEX, held));
       if (held <= CREDIT_MARGIN)
         credit_low_cycle[INDEX] = cycle;
+      slice_credits[INDEX] = held;
 
       // answer for the next edge
       if (answer_at.exists(cycle + 1)) begin
@@ -167,6 +168,10 @@ module cas_bank
       end else if (owed > 0 && !credit_hold[INDEX]) begin
         credit <= 1;
         owed--;
+      end else if (owed > 0 && credit_release[INDEX] > 0) begin
+        credit <= 1;
+        owed--;
+        credit_release[INDEX]--;
       end else begin
         credit <= 0;
       end

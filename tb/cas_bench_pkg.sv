@@ -50,6 +50,8 @@ package cas_bench_pkg;
   longint storm_until = -1;
   int nack_left[bit [ADDR_W-1:0]];
   bit credit_hold[NUM_SLICES] = '{default: 0};
+  int credit_release[NUM_SLICES] = '{default: 0};
+  int slice_credits[NUM_SLICES] = '{default: 0};
   int credit_delay_max = 0;
 
   // answer edges planned by address, and the edges at which each lane's slice sampled its success

@@ -1420,6 +1420,243 @@ module cas_tb;
     latency_max = BANK_ROUND_TRIP;
   endtask
 
+  // waiting heads and the credits handed back one at a time
+  localparam int ORDER_STEP = 14;
+  cas_lane step_heads[NUM_SLICES][$];
+  cas_lane step_issued[NUM_SLICES];
+  int step_issues[NUM_SLICES];
+
+  // per chain of the slice, its NACKed head or its oldest lane not yet issued, unless a lane is at the bank
+  function automatic void waiting_heads(int slice, output cas_lane heads[$]);
+    heads = {};
+    foreach (model.chains[addr]) begin
+      cas_chain chain = model.chains[addr];
+      cas_lane head = chain.retry_head;
+      if (slice_of(addr) != slice || chain.at_bank != null)
+        continue;
+      if (head == null)
+        for (int port = 0; port < NUM_PORTS; port++)
+          if (chain.waiting[port].size() != 0 && (head == null || chain.waiting[port][0].serial < head.serial))
+            head = chain.waiting[port][0];
+      if (head != null)
+        heads.push_back(head);
+    end
+  endfunction
+
+  function automatic cas_lane oldest_of(cas_lane heads[$]);
+    cas_lane oldest = heads[0];
+    foreach (heads[index])
+      if (heads[index].serial < oldest.serial)
+        oldest = heads[index];
+    return oldest;
+  endfunction
+
+  function automatic string entries_of(cas_lane heads[$]);
+    string text = "";
+    foreach (heads[index])
+      text = {text, $sformatf("%s%0d", index == 0 ? "" : " ", heads[index].last_id)};
+    return text;
+  endfunction
+
+  // One credit goes to every slice that holds a waiting head, and each must spend it on exactly one of them.
+  // Returns 0 when no slice has a head left.
+  task automatic release_one(int cycles, output bit released);
+    released = 0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      waiting_heads(slice, step_heads[slice]);
+      step_issued[slice] = null;
+      issue_log[slice].delete();
+      released |= step_heads[slice].size() != 0;
+    end
+    if (!released)
+      return;
+    @(negedge core_clk);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      if (step_heads[slice].size() != 0)
+        credit_release[slice] = 1;
+    idle(cycles);
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      step_issues[slice] = issue_log[slice].size();
+      if (step_heads[slice].size() != 0 && step_issues[slice] != 1)
+        fail($sformatf("slice %0d issued %0d lanes for one credit with %0d heads waiting", slice,
+                       step_issues[slice], step_heads[slice].size()));
+      else if (step_issues[slice] == 1)
+        step_issued[slice] = issue_log[slice][0];
+      issue_log[slice].delete();
+    end
+  endtask
+
+  // Every slice takes lanes from one port, so that the port's order is the slice's order of acceptance. The
+  // banks keep their credits and answer after 20 cycles. Of the first 24 lanes, which spend the credits, some
+  // are NACKed once and stay, some retire and free their entries for later lanes, and the last ones leave
+  // successors that are promoted with no credit left. Then new heads and successors of the waiting heads
+  // follow. The pattern is rotated by slice, so that the entries hold their heads in a different order of age
+  // in each slice. Once every backoff has ended, one credit at a time must go to the oldest waiting head, and
+  // each issue that retires a head promotes its successor among the heads that still wait.
+  task automatic order_shuffled();
+    string first = "NRNNRNRRNNRNRNNR";
+    string last = "HNHRHNHN";
+    string later = "WTWTWWTWTWTWWTWT";
+    bit [ADDR_W-1:0] chains[NUM_SLICES][$];
+    int linked[NUM_SLICES];
+    cas_lane expected[NUM_SLICES][$];
+    cas_lane taken[NUM_SLICES][$];
+    bit released = 1;
+
+    write_register(BACKOFF, 64);
+    latency_min = BANK_ROUND_TRIP;
+    latency_max = BANK_ROUND_TRIP;
+    for (int bank = 0; bank < NUM_SLICES; bank++)
+      credit_hold[bank] = 1;
+
+    for (int position = 0; position < first.len() + last.len() + later.len(); position++)
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        int port = slice % NUM_PORTS;
+        bit [ADDR_W-1:0] addr = fresh_addr(slice);
+        byte kind = position < first.len() ? first[(position + 5 * slice) % first.len()]
+                  : position < first.len() + last.len() ? last[position - first.len()]
+                  : later[position - first.len() - last.len()];
+        if (kind == "T")
+          addr = chains[slice][(5 * linked[slice]++ + 1) % chains[slice].size()];
+        else if (kind != "R")
+          chains[slice].push_back(addr);
+        if (kind == "N")
+          nack_left[addr] = 1;
+        push_lane(port, addr, 0);
+        if (kind == "H")
+          push_lane(port, addr, 0);
+      end
+    wait_taken(1000);
+    idle(100);
+    expect_no_credit();
+
+    latency_min = 4;
+    latency_max = 4;
+    log_issues = 1;
+    for (int step = 0; step < 100 && released; step++) begin
+      release_one(ORDER_STEP, released);
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        if (step_issued[slice] != null) begin
+          expected[slice].push_back(oldest_of(step_heads[slice]));
+          taken[slice].push_back(step_issued[slice]);
+        end
+    end
+    // the banks keep the credits for the next case
+    log_issues = 0;
+    wait_answered(500);
+
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      foreach (taken[slice][step])
+        if (taken[slice][step] != expected[slice][step]) begin
+          fail($sformatf("order check: slice %0d spent credit %0d on %s in entry %0d, while the older %s waited in entry %0d",
+                         slice, step, taken[slice][step].name(), taken[slice][step].last_id,
+                         expected[slice][step].name(), expected[slice][step].last_id));
+          break;
+        end
+    latency_min = 1;
+    latency_max = BANK_ROUND_TRIP;
+  endtask
+
+  // Without credits, six lone heads take the low entries, then a head A gets a successor S, and X and Y follow
+  // as new heads 250 and 580 busy cycles after S. The lone heads go first and free their entries, and when A
+  // retires, S is ordered by stamp, older than X but younger than Y, because Y's stamp lies more than
+  // 511 ahead. With X older than Y, the three leave no oldest head, and the lowest-numbered entry of them must
+  // be picked. A second chain of 21 lanes, older than S, X and Y, is at the bank during that pick. Its lanes
+  // hold low retry-queue indexes, so that the three heads read the macros above index 15.
+  task automatic order_wrapped();
+    localparam int LONE_HEADS = 6;
+    localparam int SECOND_LANES = 21;
+    localparam int X_AFTER = 250;
+    localparam int Y_AFTER = 580;
+    localparam int WRAPPED_STEP = LONE_HEADS + 2;
+    bit [ADDR_W-1:0] head_addr;
+    bit [ADDR_W-1:0] second_addr;
+    longint linked;
+    bit released;
+    cas_lane wrapped[NUM_SLICES][$];
+    cas_lane taken[NUM_SLICES];
+
+    latency_min = 4;
+    latency_max = 4;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      head_addr = fresh_addr(slice);
+      second_addr = fresh_addr(slice);
+      repeat (LONE_HEADS)
+        push_lane(slice % NUM_PORTS, fresh_addr(slice), 0);
+      push_lane(slice % NUM_PORTS, head_addr, 0);
+      repeat (SECOND_LANES)
+        push_lane(slice % NUM_PORTS, second_addr, 0);
+      push_lane(slice % NUM_PORTS, head_addr, 0);
+    end
+    wait_taken(500);
+    linked = cycle;
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      push_lane(slice % NUM_PORTS, fresh_addr(slice), linked + X_AFTER);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      push_lane(slice % NUM_PORTS, fresh_addr(slice), linked + Y_AFTER);
+    wait_taken(Y_AFTER + 500);
+    idle(8);
+    expect_no_credit();
+
+    log_issues = 1;
+    for (int step = 0; step <= WRAPPED_STEP; step++) begin
+      // the second chain's head stays at the bank through the next pick
+      if (step == WRAPPED_STEP - 1) begin
+        latency_min = BANK_ROUND_TRIP;
+        latency_max = BANK_ROUND_TRIP;
+      end
+      release_one(step == WRAPPED_STEP - 1 ? 8 : ORDER_STEP, released);
+      latency_min = 4;
+      latency_max = 4;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        if (step == WRAPPED_STEP) begin
+          wrapped[slice] = step_heads[slice];
+          taken[slice] = step_issued[slice];
+          if (step_heads[slice].size() != 3)
+            fail($sformatf("order check: slice %0d holds %0d waiting heads for the wrapped pick, expected 3",
+                           slice, step_heads[slice].size()));
+        end else if (step_issued[slice] != null && step_issued[slice] != oldest_of(step_heads[slice])) begin
+          fail($sformatf("order check: slice %0d spent credit %0d on %s in entry %0d, while the older %s waited",
+                         slice, step, step_issued[slice].name(), step_issued[slice].last_id,
+                         oldest_of(step_heads[slice]).name()));
+        end
+      end
+    end
+    log_issues = 0;
+    for (int bank = 0; bank < NUM_SLICES; bank++) begin
+      credit_hold[bank] = 0;
+      credit_release[bank] = 0;
+    end
+    wait_answered(500);
+
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      int lowest = wrapped[slice].size() != 0 ? wrapped[slice][0].last_id : -1;
+      foreach (wrapped[slice][index])
+        if (wrapped[slice][index].last_id < lowest)
+          lowest = wrapped[slice][index].last_id;
+      if (taken[slice] != null && taken[slice].last_id != lowest)
+        fail($sformatf("order check: slice %0d spent the credit on %s in entry %0d, while its heads in entries %s had no oldest, so the lowest entry %0d is due",
+                       slice, taken[slice].name(), taken[slice].last_id, entries_of(wrapped[slice]), lowest));
+    end
+    latency_min = 1;
+    latency_max = BANK_ROUND_TRIP;
+  endtask
+
+  function automatic void expect_no_credit();
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      if (slice_credits[slice] != 0)
+        fail($sformatf("order check: slice %0d holds %0d credits after the set-up, expected none", slice, slice_credits[slice]));
+  endfunction
+
+  // the lanes of every script taken by their ports
+  task automatic wait_taken(int limit);
+    longint start = cycle;
+    while (scripted() != 0 && cycle - start < limit)
+      @(posedge core_clk);
+    if (scripted() != 0)
+      fail($sformatf("%0d scripted lanes not taken after %0d cycles", scripted(), limit));
+  endtask
+
   // a bank that keeps its credits
   task automatic run_no_credit();
     localparam int DRY_SLICE = 5;
@@ -1443,6 +1680,9 @@ module cas_tb;
     idle(600);
     drain();
     read_counters(DRY_SLICE);
+
+    order_shuffled();
+    order_wrapped();
   endtask
 
   // one response port that stops
