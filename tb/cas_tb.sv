@@ -940,6 +940,8 @@ module cas_tb;
     nack_pct[5] = 0;
 
     chains_everywhere();
+    odd_backoff_pairs(0);
+    odd_backoff_pairs(4);
     retire_link_everywhere();
 
     // back-to-back pairs from one port
@@ -1271,6 +1273,9 @@ module cas_tb;
     aged_successors(0, 3, 300, 13);
     aged_successors(3, 3, 300, 13);
     aged_successors(6, 2, 300, 13);
+    young_successors(0, 3, 500, 13);
+    young_successors(3, 3, 500, 13);
+    young_successors(6, 2, 500, 13);
     quiet_then_flood(0, 3);
     quiet_then_flood(3, 3);
     quiet_then_flood(6, 2);
@@ -1364,6 +1369,8 @@ module cas_tb;
     drain();
     table_after_reset();
     drain();
+    table_room(0);
+    table_room(4);
     idle(QUIET_CYCLES + 10);
     for (int slice = 0; slice < NUM_SLICES; slice++)
       read_counters(slice);
@@ -1418,6 +1425,197 @@ module cas_tb;
     end
     latency_min = 1;
     latency_max = BANK_ROUND_TRIP;
+  endtask
+
+  // Every slice of the group fills all but one of its table entries with heads that wait out a long backoff,
+  // and the head that took entry 10 retires, so that the table holds a spare entry and one more free entry.
+  // All four ports then offer lanes that link behind the waiting heads, and the ingress must count its head
+  // as leaving. Two new addresses then take the two free entries as fresh lanes, and a third waits in the
+  // table stage until the first of them retires.
+  task automatic table_room(int first_slice);
+    localparam int FILLERS = TABLE_ENTRIES - 1;
+    localparam int RETIRING = 10;
+    localparam int BASE = 250;
+    localparam int BURST = 6;
+    localparam int WINDOW = 12;
+    // four port queues hold seven lanes and the ingress four, and the table takes one lane a cycle from the
+    // second edge of the burst, so that by edge k of the burst (k >= 4) the ports have handed over k + 10 lanes
+    localparam int HELD = 10;
+    // the waiting lane allocates the entry at R + 3 and is sent as a fresh lane
+    localparam int FREED_SAMPLE = 6;
+    bit [ADDR_W-1:0] fillers[NUM_PORTS][FILLERS];
+    bit [ADDR_W-1:0] news[NUM_PORTS][3];
+    cas_lane found[bit [ADDR_W-1:0]];
+    longint start;
+    longint first;
+    int taken;
+    int slot;
+
+    write_register(BACKOFF, BASE);
+    begin_probe(BANK_ROUND_TRIP);
+
+    // a lone lane first takes the spare entry left by earlier traffic, so that the heads fill the entries from 0 up
+    for (int port = 0; port < NUM_PORTS; port++)
+      push_lane(port, fresh_addr(first_slice + port), 0);
+    wait_answered(200);
+
+    start = cycle + 4;
+    for (int lane = 0; lane < FILLERS; lane++)
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        fillers[port][lane] = fresh_addr(first_slice + port);
+        if (lane != RETIRING)
+          nack_left[fillers[port][lane]] = 1;
+        push_lane(port, fillers[port][lane], start + lane);
+      end
+    idle(FILLERS + FRESH_SAMPLE + BANK_ROUND_TRIP + 12);
+
+    // lanes that link behind the waiting heads, from all four ports at once
+    for (int target = 0; target < NUM_PORTS; target++) begin
+      probe_lanes.delete();
+      start = cycle + 2;
+      slot = 0;
+      for (int lane = 0; lane < BURST; lane++)
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          if (slot == RETIRING)
+            slot++;
+          push_lane(port, fillers[target][slot], start, 0, 1);
+          slot = (slot + 1) % FILLERS;
+        end
+      idle(BURST * NUM_PORTS + 8);
+      first = cycle;
+      foreach (probe_lanes[index])
+        if (probe_lanes[index].accepted < first)
+          first = probe_lanes[index].accepted;
+      taken = 0;
+      foreach (probe_lanes[index])
+        if (probe_lanes[index].accepted <= first + WINDOW)
+          taken++;
+      if (probe_lanes.size() != BURST * NUM_PORTS || taken != WINDOW + HELD)
+        fail($sformatf("slice %0d with a spare and a free entry took %0d lanes by edge %0d of a burst from four ports, expected %0d",
+                       first_slice + target, taken, WINDOW, WINDOW + HELD));
+    end
+
+    // two new addresses take the free entries, and a third waits for the first of them
+    probe_lanes.delete();
+    start = cycle + 2;
+    for (int port = 0; port < NUM_PORTS; port++)
+      for (int lane = 0; lane < 3; lane++) begin
+        news[port][lane] = fresh_addr(first_slice + port);
+        push_lane(port, news[port][lane], start + 3 * lane, 0, 1);
+      end
+    idle(3 * 3 + FRESH_SAMPLE + BANK_ROUND_TRIP + FREED_SAMPLE + 8);
+    foreach (probe_lanes[index])
+      found[probe_lanes[index].addr] = probe_lanes[index];
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      cas_lane lane;
+      longint answer;
+      if (!found.exists(news[port][0]) || !found.exists(news[port][1]) || !found.exists(news[port][2])) begin
+        fail($sformatf("slice %0d did not take three new addresses after its table filled", first_slice + port));
+        continue;
+      end
+      for (int index = 0; index < 2; index++) begin
+        lane = found[news[port][index]];
+        if (lane.first_issue != lane.accepted + FRESH_SAMPLE)
+          fail($sformatf("%s, a new address with %0d table entries busy, reached the bank %0d cycles after acceptance, expected %0d",
+                         lane.name(), FILLERS - 1 + index, lane.first_issue - lane.accepted, FRESH_SAMPLE));
+      end
+      lane = found[news[port][2]];
+      if (!answered_at.exists(found[news[port][0]].serial)) begin
+        fail($sformatf("%s, the first new address of slice %0d, was not answered in time", found[news[port][0]].name(),
+                       first_slice + port));
+        continue;
+      end
+      answer = answered_at[found[news[port][0]].serial];
+      if (lane.first_issue != answer + FREED_SAMPLE)
+        fail($sformatf("%s, a new address with every table entry busy, reached the bank %0d cycles after the first entry was answered, expected %0d",
+                       lane.name(), lane.first_issue - answer, FREED_SAMPLE));
+    end
+
+    wait_answered(BASE + 1000);
+    end_probe();
+  endtask
+
+  // The first lane of every address in every table entry is NACKed once, with an odd backoff, after the second
+  // lane has linked behind it. When it retires, the second lane is the only lane left.
+  task automatic odd_backoff_pairs(int first_slice);
+    localparam int BASE = 41;
+    localparam int LATENCY = 8;
+    bit [ADDR_W-1:0] addr;
+    longint start;
+
+    write_register(BACKOFF, BASE);
+    write_register(AGE_LIMIT, 255);
+    begin_probe(LATENCY);
+    start = cycle + 4;
+    for (int lane = 0; lane < TABLE_ENTRIES; lane++)
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        addr = fresh_addr(first_slice + port);
+        nack_left[addr] = 1;
+        push_lane(port, addr, start + 2 * lane);
+        push_lane(port, addr, start + 2 * lane + 1);
+      end
+    wait_answered(2000);
+    write_register(AGE_LIMIT, 64);
+    end_probe();
+  endtask
+
+  // Every slice of the group takes exactly one lane a cycle, and every 29 to 45 cycles a lane repeats the
+  // address of the lane before it. The second lane is promoted long before it is aged, and with a fresh lane in
+  // every cycle it must wait until it is aged and reach the bank AGE_LIMIT + 8 cycles after its acceptance.
+  task automatic young_successors(int first_slice, int slices, int length, int latency);
+    localparam int LIMIT = 20;
+    localparam int PAIR_SPACING = LIMIT + 9;
+    longint start;
+    longint last_fresh;
+    int checked[NUM_SLICES];
+    bit [(1 << ID_W) - 1:0] entries[NUM_SLICES];
+    bit [ADDR_W-1:0] previous[NUM_SLICES];
+    cas_lane first_of[bit [ADDR_W-1:0]];
+    int pairs = 0;
+
+    write_register(AGE_LIMIT, LIMIT);
+    begin_probe(latency);
+    start = cycle + 8;
+    for (int n = 0, next_pair = LIMIT; n < length; n++) begin
+      for (int slice = first_slice; slice < first_slice + slices; slice++) begin
+        if (n != next_pair)
+          previous[slice] = fresh_addr(slice);
+        push_lane((slice + n) % NUM_PORTS, previous[slice], start + n, 0, 1);
+      end
+      if (n == next_pair)
+        next_pair += PAIR_SPACING + (++pairs * 9) % 17;
+    end
+    wait_answered(length + 2000);
+    last_fresh = start + length - 1 + FRESH_SAMPLE;
+
+    foreach (probe_lanes[index]) begin
+      cas_lane lane = probe_lanes[index];
+      int slice = slice_of(lane.addr);
+      longint answer;
+      longint due = lane.accepted + LIMIT + AGED_SAMPLE;
+      if (!first_of.exists(lane.addr)) begin
+        first_of[lane.addr] = lane;
+        continue;
+      end
+      answer = answered_at.exists(first_of[lane.addr].serial) ? answered_at[first_of[lane.addr].serial] : -1;
+      if (answer < 0 || lane.nacks != 0 || answer + RETRY_SAMPLE + 1 >= due || due > last_fresh)
+        continue;
+      if (lane.first_issue != due) begin
+        fail($sformatf("age limit %0d: successor %s, promoted before it was aged, reached the bank %0d cycles after acceptance, expected %0d",
+                       LIMIT, lane.name(), lane.first_issue - lane.accepted, LIMIT + AGED_SAMPLE));
+      end else begin
+        checked[slice]++;
+        entries[slice][lane.last_id] = 1;
+      end
+    end
+
+    for (int slice = first_slice; slice < first_slice + slices; slice++) begin
+      // the last two pairs are answered too close to the end of the flood to be judged
+      if (checked[slice] < pairs - 2)
+        fail($sformatf("young successors: slice %0d issued %0d of %0d successors when aged", slice, checked[slice], pairs));
+      $display("young successors slice %0d: %0d checked, entries %h", slice, checked[slice], entries[slice]);
+    end
+    end_probe();
   endtask
 
   // a bank that keeps its credits
