@@ -1358,6 +1358,7 @@ module cas_tb;
     nack_pct[FULL_SLICE] = 0;
     wait_answered(4000);
     drain();
+    quiet_full_queue(FULL_SLICE);
     read_counters(FULL_SLICE);
 
     queue_after_reset();
@@ -1425,6 +1426,7 @@ module cas_tb;
     localparam int DRY_SLICE = 5;
 
     power_up_reset();
+    credit_wait_count();
     credit_hold[DRY_SLICE] = 1;
     start_traffic(40);
     idle(400);
@@ -1497,6 +1499,7 @@ module cas_tb;
 
     return_order();
     promote_at_full_quota();
+    egress_rotation();
   endtask
 
   // In every slice a head H from port 0 is NACKed twice while a lane S of its address from port 1 waits behind
@@ -1632,6 +1635,191 @@ module cas_tb;
         end
     latency_min = 1;
     latency_max = BANK_ROUND_TRIP;
+  endtask
+
+  // In every slice the bank keeps its credits while 24 lanes spend them, and one more lane then waits until they
+  // come back. Counter 5 must add exactly the cycles in which that lane waited: its fresh cycle, which ends at
+  // t+4, and as a retry candidate every cycle that ends from t+6 to the edge that samples the first credit
+  // again, three edges before the bank samples the lane.
+  task automatic credit_wait_count();
+    localparam int HOLD = 40;
+    localparam int CANDIDATE_FROM = 6;
+    localparam int CREDIT_TO_SAMPLE = 3;
+    cas_lane waiting[NUM_SLICES];
+    bit [31:0] baseline[NUM_SLICES];
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit done;
+    longint credit_edge;
+    longint expected;
+
+    // the credits of the reset all in
+    idle(BANK_CREDITS + 8);
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      read_register(counter_addr(slice, 5), baseline[slice], resp, done);
+      if (!done || resp != OKAY)
+        fail($sformatf("counter 5 of slice %0d could not be read (response %b)", slice, resp));
+    end
+
+    for (int bank = 0; bank < NUM_SLICES; bank++)
+      credit_hold[bank] = 1;
+    for (int lane = 0; lane < BANK_CREDITS; lane++)
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        push_lane((lane + slice) % NUM_PORTS, fresh_addr(slice), 0);
+    wait_answered(500);
+
+    probe_lanes.delete();
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      push_lane(slice % NUM_PORTS, fresh_addr(slice), 0, 0, 1);
+    idle(HOLD);
+    for (int bank = 0; bank < NUM_SLICES; bank++)
+      credit_hold[bank] = 0;
+    wait_answered(500);
+    idle(8);
+
+    foreach (probe_lanes[index])
+      waiting[slice_of(probe_lanes[index].addr)] = probe_lanes[index];
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      if (waiting[slice] == null || waiting[slice].first_issue < 0) begin
+        fail($sformatf("credit wait: the lane of slice %0d never reached the bank", slice));
+        continue;
+      end
+      credit_edge = waiting[slice].first_issue - CREDIT_TO_SAMPLE;
+      expected = longint'(baseline[slice]) + 1 + (credit_edge - waiting[slice].accepted - CANDIDATE_FROM + 1);
+      read_register(counter_addr(slice, 5), data, resp, done);
+      if (!done || resp != OKAY || longint'(data) != expected)
+        fail($sformatf("credit wait: counter 5 of slice %0d reads %0d (response %b) after %s waited from cycle %0d to %0d, expected %0d",
+                       slice, data, resp, waiting[slice].name(), waiting[slice].accepted, waiting[slice].first_issue, expected));
+    end
+    probe_lanes.delete();
+  endtask
+
+  // A stalled port holds its five places at the top and its 16 slots in the slice, so its heads there cannot
+  // issue. 16 such heads and 112 lanes behind them then take every retry-queue index, and nothing else happens
+  // in the slice. Counter 7 must add one for each cycle between two reads. The reads go straight to the
+  // register port, because the bench's counter checks expect counters 5 to 7 to rest without traffic.
+  task automatic quiet_full_queue(int slice);
+    localparam int STALLED = 1;
+    localparam int TOP_PLACES = 5;
+    localparam int ADDRESSES = 16;
+    localparam int LATENCY = 4;
+    localparam int SETTLE = 60;
+    localparam int SPAN = 24;
+    bit [ADDR_W-1:0] addrs[ADDRESSES];
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [1:0] first_resp;
+    bit [1:0] second_resp;
+    bit first_done;
+    bit second_done;
+    longint first_cycle;
+    longint start;
+
+    begin_probe(LATENCY);
+    rsp_ready_pct[STALLED] = 0;
+    for (int lane = 0; lane < TOP_PLACES + EGRESS_PORT_LIMIT; lane++)
+      push_lane(STALLED, fresh_addr(slice), 0);
+    idle(SETTLE);
+
+    // heads first, so that no lane of another port reaches the table ahead of them
+    start = cycle + ADDRESSES + 8;
+    foreach (addrs[index]) begin
+      addrs[index] = fresh_addr(slice);
+      push_lane(STALLED, addrs[index], 0);
+    end
+    for (int lane = ADDRESSES; lane < QUEUE_DEPTH; lane++)
+      push_lane(lane % NUM_PORTS, addrs[lane % ADDRESSES], start);
+    while (scripted() != 0 && cycle < start + 2 * QUEUE_DEPTH)
+      @(posedge core_clk);
+    idle(INGRESS_DEPTH + 8);
+
+    u_axil.read(counter_addr(slice, 7), first, first_resp, first_done);
+    first_cycle = u_axil.last_ar_cycle;
+    idle(SPAN);
+    u_axil.read(counter_addr(slice, 7), second, second_resp, second_done);
+    if (!first_done || !second_done || first_resp != OKAY || second_resp != OKAY
+        || longint'(second - first) != u_axil.last_ar_cycle - first_cycle)
+      fail($sformatf("full queue: counter 7 of slice %0d went from %0d to %0d (responses %b, %b) over %0d cycles with no index free",
+                     slice, first, second, first_resp, second_resp, u_axil.last_ar_cycle - first_cycle));
+
+    rsp_ready_pct[STALLED] = 100;
+    wait_answered(2000);
+    end_probe();
+  endtask
+
+  // Each port stalls with its five places at the top held by lanes of one slice, while four of its lanes retire
+  // into the lowest free slots of another slice in bank order. That slice offers them in turn from the slot
+  // after the port's last offer, and the port takes one a cycle once it is ready again, so they must return as
+  // a rotation of their slot order. Every port meets every slice, released once in each phase of the offers,
+  // because the ports are released a cycle apart and a cycle later in the second half of the passes.
+  task automatic egress_rotation();
+    localparam int TOP_PLACES = 5;
+    localparam int SLOTS = 4;
+    localparam int LATENCY = 4;
+    localparam int FILL_LEAD = 24;
+    localparam int RELEASE = 44;
+    localparam int PASSES = 4 * NUM_PORTS;
+    cas_lane held[NUM_PORTS][$];
+    cas_lane lane;
+    int unsigned returned[$];
+    int test_slice;
+    int first;
+    bit in_turn;
+    longint start;
+
+    begin_probe(LATENCY);
+    for (int pass = 0; pass < PASSES; pass++) begin
+      @(negedge core_clk);
+      start = cycle;
+      probe_lanes.delete();
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        test_slice = NUM_PORTS * (pass / NUM_PORTS % 2) + (port + pass) % NUM_PORTS;
+        held[port].delete();
+        return_log[port].delete();
+        rsp_ready_pct[port] = 0;
+        for (int index = 0; index < TOP_PLACES; index++)
+          push_lane(port, fresh_addr((test_slice + NUM_PORTS) % NUM_SLICES), 0);
+        for (int index = 0; index < SLOTS; index++)
+          push_lane(port, fresh_addr(test_slice), start + FILL_LEAD, 0, 1);
+      end
+      log_returns = 1;
+      while (cycle < start + RELEASE)
+        @(negedge core_clk);
+      for (int step = 0; step <= NUM_PORTS; step++) begin
+        for (int port = 0; port < NUM_PORTS; port++)
+          if (port + pass / (PASSES / 2) == step)
+            rsp_ready_pct[port] = 100;
+        @(negedge core_clk);
+      end
+      wait_answered(400);
+      log_returns = 0;
+
+      // slot order is the order of the bank's answers
+      foreach (probe_lanes[index]) begin
+        lane = probe_lanes[index];
+        for (int place = 0; place <= held[lane.port].size(); place++)
+          if (place == held[lane.port].size() || answered_at[held[lane.port][place].serial] > answered_at[lane.serial]) begin
+            held[lane.port].insert(place, lane);
+            break;
+          end
+      end
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        test_slice = NUM_PORTS * (pass / NUM_PORTS % 2) + (port + pass) % NUM_PORTS;
+        returned.delete();
+        foreach (return_log[port][index])
+          foreach (held[port][place])
+            if (held[port][place].serial == return_log[port][index])
+              returned.push_back(place);
+        in_turn = held[port].size() == SLOTS && returned.size() == SLOTS;
+        first = in_turn ? returned[0] : 0;
+        foreach (returned[index])
+          in_turn &= returned[index] == (first + index) % SLOTS;
+        if (!in_turn)
+          fail($sformatf("egress rotation: port %0d returned the lanes held in slice %0d, numbered in the order of their bank answers, as %p",
+                         port, test_slice, returned));
+      end
+    end
+    end_probe();
   endtask
 
   // register access, counters, SLVERR
