@@ -1033,6 +1033,25 @@ module cas_tb;
     end_probe();
   endtask
 
+  // One lane a cycle into each slice of the group from cycle start on, where a lane repeats the address of the
+  // lane before it at varying gaps, so that the second lanes land in many entries. Returns the pairs pushed.
+  function automatic int push_pair_flood(int first_slice, int slices, int length, longint start, int first_pair,
+                                         int gap, int stride, int spread);
+    bit [ADDR_W-1:0] previous[NUM_SLICES];
+    int pairs = 0;
+
+    for (int n = 0, next_pair = first_pair; n < length; n++) begin
+      for (int slice = first_slice; slice < first_slice + slices; slice++) begin
+        if (n != next_pair)
+          previous[slice] = fresh_addr(slice);
+        push_lane((slice + n) % NUM_PORTS, previous[slice], start + n, 0, 1);
+      end
+      if (n == next_pair)
+        next_pair += gap + (++pairs * stride) % spread;
+    end
+    return pairs;
+  endfunction
+
   // Every slice of the group takes one lane a cycle, and every 7 to 13 cycles a lane repeats the address of the
   // lane before it. With a short AGE_LIMIT the second lane is aged while it waits behind the first one at the
   // bank, keeps the flag when it is promoted, and must reach the bank RETRY_SAMPLE + 1 cycles after its slice
@@ -1045,23 +1064,13 @@ module cas_tb;
     int taken[longint];
     int checked[NUM_SLICES];
     bit [(1 << ID_W) - 1:0] entries[NUM_SLICES];
-    bit [ADDR_W-1:0] previous[NUM_SLICES];
     cas_lane first_of[bit [ADDR_W-1:0]];
-    int pairs = 0;
+    int pairs;
 
     write_register(AGE_LIMIT, LIMIT);
     begin_probe(latency);
     start = cycle + 8;
-    // the gaps between pairs vary so that the second lanes land in many entries
-    for (int n = 0, next_pair = PAIR_SPACING; n < length; n++) begin
-      for (int slice = first_slice; slice < first_slice + slices; slice++) begin
-        if (n != next_pair)
-          previous[slice] = fresh_addr(slice);
-        push_lane((slice + n) % NUM_PORTS, previous[slice], start + n, 0, 1);
-      end
-      if (n == next_pair)
-        next_pair += PAIR_SPACING - 3 + (++pairs * 5) % 7;
-    end
+    pairs = push_pair_flood(first_slice, slices, length, start, PAIR_SPACING, PAIR_SPACING - 3, 5, 7);
     wait_answered(length + 2000);
     last_fresh = start + length - 1 + FRESH_SAMPLE;
 
@@ -1807,22 +1816,13 @@ module cas_tb;
     longint last_fresh;
     int checked[NUM_SLICES];
     bit [(1 << ID_W) - 1:0] entries[NUM_SLICES];
-    bit [ADDR_W-1:0] previous[NUM_SLICES];
     cas_lane first_of[bit [ADDR_W-1:0]];
-    int pairs = 0;
+    int pairs;
 
     write_register(AGE_LIMIT, LIMIT);
     begin_probe(latency);
     start = cycle + 8;
-    for (int n = 0, next_pair = LIMIT; n < length; n++) begin
-      for (int slice = first_slice; slice < first_slice + slices; slice++) begin
-        if (n != next_pair)
-          previous[slice] = fresh_addr(slice);
-        push_lane((slice + n) % NUM_PORTS, previous[slice], start + n, 0, 1);
-      end
-      if (n == next_pair)
-        next_pair += PAIR_SPACING + (++pairs * 9) % 17;
-    end
+    pairs = push_pair_flood(first_slice, slices, length, start, LIMIT, PAIR_SPACING, 9, 17);
     wait_answered(length + 2000);
     last_fresh = start + length - 1 + FRESH_SAMPLE;
 
