@@ -1409,8 +1409,8 @@ At commit decfae0 all twelve runs pass, ``+test=random`` with seeds 1 to 5,
 and the runs cover every line (607 of 607) and every branch (189 of 189)
 of the RTL. At commit fec9d21 the twelve runs pass again with the same
 coverage, in run 011. The port rotation of the slice's egress (Slice
-units, Egress) is not checked, because the return crossbar's queues hide
-the slice's offers from the ports.
+units, Egress) shows at a port only while the port's five places at the
+top are held, so it is checked with a stalled port (table below).
 
 The top's sign-off configuration plants one fault of its own in a copy of
 the RTL: the room count of the return queue as it stood before commit
@@ -1484,6 +1484,33 @@ lane's bank response, which the run sweeps by a few cycles either side.
    * - a bank model that drops every request from E_a and answers nothing
        during the reset
      - ``+test=core_reset``
+   * - waiting heads whose ages are shuffled against their entries, some of
+       them promoted successors, with the bank's credits handed back one at
+       a time: each credit goes to the oldest waiting head
+     - ``+test=no_credit``
+   * - a promoted successor and two younger heads whose stamps leave no
+       oldest head: the lowest-numbered entry is picked
+     - ``+test=no_credit``
+   * - a lane that waits for a credit: counter 5 adds exactly its fresh
+       cycle and its cycles as a candidate
+     - ``+test=no_credit``
+   * - a table with a spare and one more free entry: the ports hand over
+       22 lanes by edge 12 of a four-port burst, two new addresses reach
+       the bank at t+6 and a third at R+6
+     - ``+test=full``
+   * - a retry queue full with nothing else in the slice: counter 7 adds
+       one a cycle
+     - ``+test=full``
+   * - successors promoted before they are aged, at an AGE_LIMIT of 20,
+       reach the bank at t+AGE_LIMIT+8
+     - ``+test=hot_nack``
+   * - in every entry, a lane linked behind a head that is NACKed once at an
+       odd BACKOFF (41) and then retires
+     - ``+test=same_address``
+   * - each port stalled with its places at the top held, while four of its
+       lanes retire into another slice: they return as a rotation of their
+       slot order, for every port and slice
+     - ``+test=rsp_stall``
 
 The project's own scripts check what sign-off does not measure. A scan
 shift simulation of the stitched netlist pushes 64 bits through every
@@ -1570,9 +1597,8 @@ levels.
        port offers a lane every cycle to uniformly random banks with
        distinct addresses
      - at least 98%
-     - workload run: 98.36% (98.22% to 98.66% over seeds 1 to 8); not
-       met on the four-state simulator's random stream of seed 1, which
-       gives 97.41% (run 020)
+     - workload run at commit c41f24a: 98.59% (98.11% to 98.59% over
+       seeds 1 to 8), and 98.36% on the four-state simulator (run 021)
    * - ``slice_issue_pct``, CAS issued per cycle by one slice that all four
        ports load with distinct addresses at the longest bank round trip
      - at least 99%
