@@ -214,3 +214,14 @@ of placed runs are with ideal clocks.
      - 0 / 778 tracks over the adjusted capacity at global routing (none after detailed routing)
      - 0
      - placed 41,303 / 53,828 (by kind in the record)
+   * - :doc:`021-release-1.1`
+     - both
+     - c41f24a
+     - empty build to GDS (layouts those of 020), whole sign-off of both levels at the release bars with the
+       fault cases, PASS; testbench answers the other draws' survivors
+     - +10.9 / +23.6
+     - 0
+     - +6.7 / +5.4
+     - as 020
+     - 0
+     - as 020
