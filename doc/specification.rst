@@ -1491,6 +1491,12 @@ lane's bank response, which the run sweeps by a few cycles either side.
    * - a promoted successor and two younger heads whose stamps leave no
        oldest head: the lowest-numbered entry is picked
      - ``+test=no_credit``
+   * - a full table of two-lane chains whose successors are promoted from
+       entry 0 up, and of three-lane chains whose third lanes are promoted
+       from entry 25 down, each kind in 26 orders of age that make every
+       ordered pair of entries adjacent in age once: with a credit for each
+       waiting head, the heads reach the bank oldest first
+     - ``+test=no_credit``
    * - a lane that waits for a credit: counter 5 adds exactly its fresh
        cycle and its cycles as a candidate
      - ``+test=no_credit``

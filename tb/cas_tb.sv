@@ -1659,6 +1659,165 @@ module cas_tb;
     latency_max = BANK_ROUND_TRIP;
   endtask
 
+  // promoted successors against every pair of entries
+  localparam int PROMOTED_ROUNDS = 7;
+  localparam int PROMOTED_SETTLE = 12;
+  localparam int PROMOTED_WAIT = 400;
+
+  // entry at a position of one row of a row-complete Latin square (0, 1, 25, 2, 24 and so on, plus the row):
+  // over the 26 rows, every ordered pair of entries is adjacent exactly once
+  function automatic int square_entry(int row, int position);
+    int step = (position + 1) / 2;
+    return ((position % 2 == 1 ? step : TABLE_ENTRIES - step) + row) % TABLE_ENTRIES;
+  endfunction
+
+  // Every slice gets one credit for each of its waiting heads, back to back, and must spend them oldest first.
+  task automatic stream_heads(string group, int row[NUM_SLICES], inout int checked[NUM_SLICES],
+                              output bit entry_order[NUM_SLICES]);
+    cas_lane heads[NUM_SLICES][$];
+    longint start;
+    bit done;
+
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      waiting_heads(slice, heads[slice]);
+      heads[slice].sort(lane) with (lane.serial);
+      issue_log[slice].delete();
+    end
+    log_issues = 1;
+    @(negedge core_clk);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      credit_release[slice] = heads[slice].size();
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      done = 1;
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        done &= issue_log[slice].size() >= heads[slice].size();
+    end while (!done && cycle - start < PROMOTED_WAIT);
+    idle(PROMOTED_SETTLE);
+    log_issues = 0;
+
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      entry_order[slice] = 1;
+      if (issue_log[slice].size() != heads[slice].size())
+        fail($sformatf("promoted order: slice %0d row %0d issued %0d of its %0d waiting %s for as many credits",
+                       slice, row[slice], issue_log[slice].size(), heads[slice].size(), group));
+      foreach (issue_log[slice][step]) begin
+        cas_lane issued = issue_log[slice][step];
+        entry_order[slice] &= issued.last_id == step;
+        if (step < heads[slice].size() && issued != heads[slice][step]) begin
+          cas_lane older = heads[slice][step];
+          string place = older.last_id < 0 ? "" : $sformatf(" in entry %0d", older.last_id);
+          fail($sformatf("promoted order: slice %0d row %0d spent credit %0d of the %s on %s in entry %0d, while the older %s waited%s",
+                         slice, row[slice], step, group, issued.name(), issued.last_id, older.name(), place));
+          break;
+        end
+      end
+      checked[slice] += heads[slice].size();
+      issue_log[slice].delete();
+    end
+  endtask
+
+  // Every slice fills its 26 table entries with chains of two or three lanes from one port, so that the port's
+  // order is the slice's order of acceptance. The heads take the entries from 0 up and go first, so that each
+  // successor is promoted while every lower entry already holds a promoted head. In an upward trial the
+  // successors arrive in the order of one row of the square. In a downward trial they arrive from entry 25
+  // down, so that they promote the third lanes from entry 25 down, and the third lanes follow the row. Two
+  // heads adjacent in age leave no head between them, so a wrong order bit for their pair shows as the younger
+  // one issued first. The 26 rows of each kind make every ordered pair of entries adjacent once, with the pair's
+  // bit written when the higher entry settles (upward) or the lower one (downward).
+  task automatic promoted_order();
+    localparam int TRIALS = 2 * TABLE_ENTRIES;
+    bit [ADDR_W-1:0] heads[NUM_SLICES][TABLE_ENTRIES];
+    int row[NUM_SLICES];
+    int lanes[NUM_SLICES];
+    int checked[NUM_SLICES];
+    bit spare_low[NUM_SLICES];
+    bit downward;
+    bit head_order[NUM_SLICES];
+    bit entry_order[NUM_SLICES];
+
+    latency_min = 4;
+    latency_max = 4;
+    for (int bank = 0; bank < NUM_SLICES; bank++)
+      credit_hold[bank] = 1;
+    for (int lane = 0; lane < BANK_CREDITS; lane++)
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        push_lane(slice % NUM_PORTS, fresh_addr(slice), 0);
+    wait_answered(500);
+    idle(8);
+    expect_no_credit();
+
+    for (int round = 0; round < PROMOTED_ROUNDS; round++) begin
+      downward = 0;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        int trial = slice + NUM_SLICES * round;
+        row[slice] = trial % TABLE_ENTRIES;
+        lanes[slice] = trial < TABLE_ENTRIES ? 2 : trial < TRIALS ? 3 : 0;
+        downward |= lanes[slice] == 3;
+        spare_low[slice] = lanes[slice] == 0;
+        checked[slice] = 0;
+      end
+
+      // a lone lane takes the spare entry, and one that took entry 0 is followed by another
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        for (int slice = 0; slice < NUM_SLICES; slice++)
+          issue_log[slice].delete();
+        log_issues = 1;
+        @(negedge core_clk);
+        for (int slice = 0; slice < NUM_SLICES; slice++)
+          if (!spare_low[slice]) begin
+            credit_release[slice] = 1;
+            push_lane(slice % NUM_PORTS, fresh_addr(slice), 0);
+          end
+        wait_answered(200);
+        log_issues = 0;
+        for (int slice = 0; slice < NUM_SLICES; slice++)
+          spare_low[slice] |= issue_log[slice].size() == 1 && issue_log[slice][0].last_id != 0;
+      end
+
+      for (int entry = 0; entry < TABLE_ENTRIES; entry++)
+        for (int slice = 0; slice < NUM_SLICES; slice++)
+          if (lanes[slice] != 0) begin
+            heads[slice][entry] = fresh_addr(slice);
+            push_lane(slice % NUM_PORTS, heads[slice][entry], 0);
+          end
+      for (int position = 0; position < TABLE_ENTRIES; position++)
+        for (int slice = 0; slice < NUM_SLICES; slice++)
+          if (lanes[slice] == 2)
+            push_lane(slice % NUM_PORTS, heads[slice][square_entry(row[slice], position)], 0);
+          else if (lanes[slice] == 3)
+            push_lane(slice % NUM_PORTS, heads[slice][TABLE_ENTRIES - 1 - position], 0);
+      for (int position = 0; position < TABLE_ENTRIES; position++)
+        for (int slice = 0; slice < NUM_SLICES; slice++)
+          if (lanes[slice] == 3)
+            push_lane(slice % NUM_PORTS, heads[slice][square_entry(row[slice], position)], 0);
+      wait_taken(800);
+      idle(PROMOTED_SETTLE);
+      expect_no_credit();
+
+      stream_heads("heads", row, checked, head_order);
+      stream_heads("successors", row, checked, entry_order);
+      if (downward)
+        stream_heads("third lanes", row, checked, entry_order);
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        string kind = lanes[slice] == 2 ? "upward" : "downward";
+        string placed = head_order[slice] ? "in entries 0 to 25" : "out of entry order";
+        if (lanes[slice] != 0)
+          $display("promoted order slice %0d row %0d %s: %0d issues checked, heads %s", slice, row[slice], kind,
+                   checked[slice], placed);
+      end
+    end
+
+    for (int bank = 0; bank < NUM_SLICES; bank++) begin
+      credit_hold[bank] = 0;
+      credit_release[bank] = 0;
+    end
+    wait_answered(500);
+    latency_min = 1;
+    latency_max = BANK_ROUND_TRIP;
+  endtask
+
   function automatic void expect_no_credit();
     for (int slice = 0; slice < NUM_SLICES; slice++)
       if (slice_credits[slice] != 0)
@@ -1883,6 +2042,7 @@ module cas_tb;
 
     order_shuffled();
     order_wrapped();
+    promoted_order();
   endtask
 
   // one response port that stops
