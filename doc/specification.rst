@@ -414,11 +414,12 @@ search.
 A chain of one lane has no valid successor. A chain of two has a valid
 successor that is also the tail. From the third lane on, lanes are linked
 through macro D, in which the word at index q holds the lane after lane q.
-Beside the entries the table keeps the spare entry (the next free entry,
-chosen a cycle ahead), the entry written by the previous lane, the entry
-promoted in the previous cycle, the entry whose successor is being
-refilled, the age order of the heads (one bit for each pair of entries, 325
-at 26 entries) and the busy-cycle counter for the age stamps.
+Beside the entries the table keeps the spare entry (chosen a cycle ahead,
+the lowest free entry at the edge where a lane allocates or no spare is
+held), the entry written by the previous lane, the entry promoted in the
+previous cycle, the entry whose successor is being refilled, the age order
+of the heads (one bit for each pair of entries, 325 at 26 entries) and the
+busy-cycle counter for the age stamps.
 
 Table cycle
 ~~~~~~~~~~~

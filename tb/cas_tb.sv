@@ -1802,10 +1802,12 @@ module cas_tb;
         stream_heads("third lanes", row, checked, entry_order);
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
         string kind = lanes[slice] == 2 ? "upward" : "downward";
-        string placed = head_order[slice] ? "in entries 0 to 25" : "out of entry order";
-        if (lanes[slice] != 0)
-          $display("promoted order slice %0d row %0d %s: %0d issues checked, heads %s", slice, row[slice], kind,
-                   checked[slice], placed);
+        if (lanes[slice] != 0 && !head_order[slice])
+          fail($sformatf("promoted order: slice %0d row %0d placed its heads out of entry order, so the trial misses its pairs",
+                         slice, row[slice]));
+        else if (lanes[slice] != 0)
+          $display("promoted order slice %0d row %0d %s: %0d issues checked, heads in entries 0 to 25", slice,
+                   row[slice], kind, checked[slice]);
       end
     end
 
