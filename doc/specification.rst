@@ -1445,6 +1445,23 @@ that does differ (the lane data gate of the table and the slot gates of
 the ingress held open), and does. All four passed at commit 3e3cb27, on
 the RTL of fec9d21.
 
+Top mutant 107 of the draw with seed 3 ties the lane terms of the hot
+table's busy term to 1, so the busy-cycle counter of Age and order also
+runs while the slice is empty. Every stamp is used relative to the
+counter, the threshold or another stamp, and the two counters part only
+in cycles without a valid entry or a lane. The invariant lets the
+mutant's counter, its threshold and every live stamp run ahead by one
+offset and keeps every other register equal. The counter leaves the
+table in the link word, so this proof stops at the table's ports and
+rests on two assumptions that it does not prove: a bank response names
+a valid entry, and a refill reads the link word written in the same busy
+period (a linked lane sits in a valid entry's chain, so the slice stays
+busy from the link to the read). The mutant reads that word with the
+offset added to its stamp. The SMT checker proves it by induction for a
+table of four entries. The invariant is stated per entry and per pair,
+but the slice's 26 entries were not decided in the time that CI allows.
+The fault case ties the busy term to 0.
+
 Each fault that the protocol models caught is a directed case of a run.
 The model cycles become offsets between one lane's table cycle and another
 lane's bank response, which the run sweeps by a few cycles either side.

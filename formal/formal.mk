@@ -4,7 +4,7 @@
 .PHONY: proofs proof-table proof-ingress proof-table-fault proof-ingress-fault proof-table-widened \
         proof-table-widened-successor proof-arbiter-gate proof-queue-gate proof-table-widened-fault \
         proof-arbiter-gate-fault proof-queue-gate-fault proof-sram-write-pin proof-sram-write-pin-fault \
-        proof-sram-read-pin proof-sram-read-pin-fault
+        proof-sram-read-pin proof-sram-read-pin-fault proof-table-busy proof-table-busy-fault
 
 FORMAL_DIR = $(BUILD)/formal
 PROOF_SECONDS ?= 900
@@ -15,7 +15,8 @@ prove = formal/prove.sh $(FORMAL_DIR)/$(1)
 # proof-table-widened-successor is left out: neither engine decides it (an open item)
 proofs: proof-table proof-ingress proof-table-fault proof-ingress-fault proof-table-widened \
         proof-arbiter-gate proof-queue-gate proof-table-widened-fault proof-arbiter-gate-fault proof-queue-gate-fault \
-        proof-sram-write-pin proof-sram-write-pin-fault proof-sram-read-pin proof-sram-read-pin-fault
+        proof-sram-write-pin proof-sram-write-pin-fault proof-sram-read-pin proof-sram-read-pin-fault \
+        proof-table-busy proof-table-busy-fault
 
 # slice mutant 104: the reset term of entry 3's state gate enable tied so that the enable is 1
 proof-table:
@@ -94,3 +95,21 @@ proof-sram-read-pin:
 proof-sram-read-pin-fault:
 	$(call prove,sram_read_pin_fault) differs rtl/sram_128x64_2p.sv 31 '(read_enable)' "(1'b0)" sram_survivor.sv \
 	    sram_survivor model/fakeregfile_128x64.sv
+
+# Top mutant 107 of the draw with seed 3 (in u_slice4) ties 'in_valid | lane_valid' of the table's busy term
+# to 1, so the busy-cycle counter also runs while the slice is empty. Every stamp is used relative to the
+# counter, the threshold or another stamp, and the two counters part only while no entry is valid, so the
+# mutant's live stamps run ahead by one offset. The counter leaves the table in the link word, so the proof
+# stops at the table's ports and assumes, without proving it, that a bank response names a valid entry and
+# that a refill reads the link word written in the same busy period; the mutant reads it with the offset
+# added to its stamp. At the slice's 26 entries the bit-level engines gave no answer in 15 minutes each, and
+# the SMT induction takes a minute and a half at four entries but gave none in 25 minutes at eight, so the
+# proof runs at four; its invariant is stated per entry and per pair. The fault case ties busy to 0.
+BUSY_DEPTH = 4
+proof-table-busy:
+	PROOF_ENGINE=induction $(call prove,table_busy) proved rtl/hot_table.sv 569 'in_valid | lane_valid' "1'b1" \
+	    busy_survivor.sv busy_survivor -G TABLE_DEPTH=$(BUSY_DEPTH)
+
+proof-table-busy-fault:
+	PROOF_ENGINE=induction $(call prove,table_busy_fault) differs rtl/hot_table.sv 569 \
+	    'in_valid | lane_valid | (|entry_valid)' "1'b0" busy_survivor.sv busy_survivor -G TABLE_DEPTH=$(BUSY_DEPTH)

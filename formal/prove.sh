@@ -32,6 +32,37 @@ yosys -q -l "$out/aiger.log" -p "read_json $out/single_clock.json; hierarchy -to
     dffunmap; write_aiger -zinit -map $out/miter.aim $out/miter.aig" > /dev/null 2>&1 \
     || fail "writing the miter, see $out/aiger.log"
 
+# With PROOF_ENGINE=induction the SMT checker runs instead, on the word-level netlist: a two-cycle bounded
+# check from the start state and an induction of one cycle, both in the time bound. This is for miters
+# whose invariant relates counters by an offset, which the bit-level engines do not decide in time.
+if [ "${PROOF_ENGINE:-}" = induction ]; then
+    yosys -q -l "$out/smt2.log" -p "read_json $out/single_clock.json; hierarchy -top $top; prep -top $top; \
+        async2sync; dffunmap; write_smt2 -wires $out/miter.smt2" > /dev/null 2>&1 \
+        || fail "writing the SMT model, see $out/smt2.log"
+    timeout $seconds yosys-smtbmc -s yices --presat --unroll --noprogress -i -t 1 "$out/miter.smt2" \
+        > "$out/check.step.log" 2>&1 &
+    step=$!
+    timeout $seconds yosys-smtbmc -s yices --presat --unroll --noprogress -t 2 "$out/miter.smt2" \
+        > "$out/check.base.log" 2>&1
+    # a counterexample from the start state settles it
+    grep -q 'Assert failed' "$out/check.base.log" && kill $step 2> /dev/null
+    wait $step
+    if grep -q 'Assert failed' "$out/check.base.log"; then
+        found=differs
+        line="$(grep -m1 -o 'Assert failed.*' "$out/check.base.log") in step $(grep -o 'assertions in step [0-9]*' \
+            "$out/check.base.log" | tail -1 | grep -o '[0-9]*$')"
+    elif grep -qi 'status: passed' "$out/check.base.log" && grep -q 'Temporal induction successful' \
+            "$out/check.step.log"; then
+        found=proved
+        line=$(grep -m1 -o 'Temporal induction successful.*' "$out/check.step.log")
+    else
+        fail "no answer from the induction, see $out/check.base.log and $out/check.step.log"
+    fi
+    [ "$found" = "$expect" ] || fail "expected $expect, the check found $found; see $out/check.*.log"
+    echo "proof $top: PASS $found by induction ($line)" | tee "$out/result.txt"
+    exit 0
+fi
+
 # every assertion is ORed into one output and the first-cycle assumption is folded in. The sequential
 # equivalence engine (register correspondence, then its own sequence of engines) runs first; where it
 # gives no answer, property directed reachability takes over.
