@@ -1504,6 +1504,12 @@ lane's bank response, which the run sweeps by a few cycles either side.
    * - successors promoted before they are aged, at an AGE_LIMIT of 20,
        reach the bank at t+AGE_LIMIT+8
      - ``+test=hot_nack``
+   * - a flood at an AGE_LIMIT of 19 in which aged heads take ten of every
+       21 issue cycles, never two in a row, each reaching the bank at exactly
+       t+AGE_LIMIT+8 after a fresh lane in the cycle before: in every slice,
+       each of the 26 entries holds such heads with both values of every
+       stamp bit
+     - ``+test=hot_nack``
    * - in every entry, a lane linked behind a head that is NACKed once at an
        odd BACKOFF (41) and then retires
      - ``+test=same_address``

@@ -1147,6 +1147,116 @@ module cas_tb;
     end_probe();
   endtask
 
+  // Stamp bit k of a lane in an entry's age compare takes both values among lanes whose acceptance cycles, in
+  // one flood without an idle cycle, leave no gap of more than 2^k between neighbours taken modulo 2^(k+1).
+  function automatic bit [STAMP_W-1:0] stamp_bits_seen(int offsets[$]);
+    bit [STAMP_W-1:0] seen = '0;
+    for (int k = 0; k < STAMP_W; k++) begin
+      int residues[$];
+      int widest;
+      foreach (offsets[index])
+        residues.push_back(offsets[index] % (2 << k));
+      residues.sort();
+      if (residues.size() == 0)
+        continue;
+      widest = residues[0] + (2 << k) - residues[residues.size() - 1];
+      for (int index = 1; index < residues.size(); index++)
+        if (residues[index] - residues[index - 1] > widest)
+          widest = residues[index] - residues[index - 1];
+      seen[k] = widest <= (1 << k);
+    end
+    return seen;
+  endfunction
+
+  // Every slice of the group takes one lane a cycle, and lanes NACKed in every second cycle at the start put aged
+  // heads into ten of every AGE_LIMIT + 2 issue cycles, never two in a row. Each lane that loses its fresh cycle
+  // to one must reach the bank exactly AGE_LIMIT + 8 cycles after its acceptance, and the fresh lane issued in the
+  // cycle before shows that its flag was not set early. At this limit and bank latency the lanes rotate through
+  // all 26 entries with stamps of both parities, and four slices can share the ports. Each entry must hold
+  // checked lanes with both values of every stamp bit, so that its age compare is tried bit by bit.
+  task automatic age_stamps(int first_slice, int slices);
+    localparam int LIMIT = 19;
+    localparam int LATENCY = 10;
+    localparam int LENGTH = 700;
+    localparam int FIRST_NACK = 12;
+    localparam int CHAINS = (LIMIT + 2) / 2;
+    longint start;
+    longint last_fresh;
+    int taken[longint];
+    bit fresh_at[longint];
+    int checked[NUM_SLICES];
+    int offsets[NUM_SLICES][TABLE_ENTRIES][$];
+
+    write_register(BACKOFF, 1);
+    write_register(AGE_LIMIT, LIMIT);
+    begin_probe(LATENCY);
+    start = cycle + 8;
+    for (int n = 0; n < LENGTH; n++)
+      for (int slice = first_slice; slice < first_slice + slices; slice++) begin
+        bit [ADDR_W-1:0] addr = fresh_addr(slice);
+        if (n >= FIRST_NACK && n < FIRST_NACK + 2 * CHAINS && (n - FIRST_NACK) % 2 == 0)
+          nack_left[addr] = 1;
+        push_lane((slice + n) % NUM_PORTS, addr, start + n, 0, 1);
+      end
+    wait_answered(LENGTH + 2000);
+    last_fresh = start + LENGTH - 1 + FRESH_SAMPLE;
+
+    foreach (probe_lanes[index]) begin
+      cas_lane lane = probe_lanes[index];
+      int slice = slice_of(lane.addr);
+      longint aged = lane.accepted + LIMIT + AGED_SAMPLE;
+      longint due = lane.last_nack + RETRY_SAMPLE + 1 > aged ? lane.last_nack + RETRY_SAMPLE + 1 : aged;
+      if (taken.exists(lane.accepted * NUM_SLICES + slice))
+        taken[lane.accepted * NUM_SLICES + slice]++;
+      else
+        taken[lane.accepted * NUM_SLICES + slice] = 1;
+      if (lane.nacks == 0 && lane.first_issue == lane.accepted + FRESH_SAMPLE)
+        fresh_at[lane.first_issue * NUM_SLICES + slice] = 1;
+      else if (lane.nacks == 0 && aged <= last_fresh && lane.first_issue != aged)
+        fail($sformatf("age stamps: %s reached the bank %0d cycles after acceptance, expected %0d or %0d",
+                       lane.name(), lane.first_issue - lane.accepted, FRESH_SAMPLE, LIMIT + AGED_SAMPLE));
+      else if (lane.nacks != 0 && due <= last_fresh && lane.last_issue != due)
+        fail($sformatf("age stamps: %s retried %0d cycles after acceptance, expected %0d",
+                       lane.name(), lane.last_issue - lane.accepted, due - lane.accepted));
+    end
+
+    // a lane counts where it waited aged-eligible and a fresh lane took the cycle before its own
+    foreach (probe_lanes[index]) begin
+      cas_lane lane = probe_lanes[index];
+      int slice = slice_of(lane.addr);
+      longint aged = lane.accepted + LIMIT + AGED_SAMPLE;
+      if (aged <= last_fresh && lane.last_issue == aged && lane.last_id < TABLE_ENTRIES
+          && fresh_at.exists((aged - 1) * NUM_SLICES + slice)
+          && (lane.nacks == 0 || lane.last_nack + RETRY_SAMPLE + 1 < aged)) begin
+        checked[slice]++;
+        offsets[slice][lane.last_id].push_back(int'(lane.accepted - start));
+      end
+    end
+
+    for (int slice = first_slice; slice < first_slice + slices; slice++) begin
+      bit [TABLE_ENTRIES-1:0] entries = '0;
+      bit [STAMP_W-1:0] every = '1;
+      string short = "";
+      for (longint when = start; when < start + LENGTH; when++)
+        if (!taken.exists(when * NUM_SLICES + slice) || taken[when * NUM_SLICES + slice] != 1) begin
+          fail($sformatf("age stamps: slice %0d did not take one lane in cycle %0d of the flood", slice, when - start));
+          break;
+        end
+      for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+        bit [STAMP_W-1:0] seen = stamp_bits_seen(offsets[slice][entry]);
+        entries[entry] = offsets[slice][entry].size() != 0;
+        every &= seen;
+        if (seen != '1)
+          short = {short, $sformatf(" %0d:%h", entry, seen)};
+      end
+      if (short != "")
+        fail($sformatf("age stamps: slice %0d leaves stamp bits at one value in entries (entry:bits seen)%s", slice, short));
+      $display("age stamps slice %0d: %0d aged issues checked, entries %h, stamp bits %h with both values in every entry",
+               slice, checked[slice], entries, every);
+    end
+    end_probe();
+  endtask
+
   // Every slice takes one head an entry while the banks keep the returned credits, so that 24 heads spend the
   // credits and any further ones wait without one. Three of four issued heads are NACKed and wait, the others
   // retire, and younger heads then take the freed entries without a credit. When the credits come back the
@@ -1288,6 +1398,8 @@ module cas_tb;
     quiet_then_flood(0, 3);
     quiet_then_flood(3, 3);
     quiet_then_flood(6, 2);
+    age_stamps(0, 4);
+    age_stamps(4, 4);
     drain();
     for (int slice = 0; slice < NUM_SLICES; slice++)
       read(counter_addr(slice, 4));
