@@ -225,3 +225,14 @@ of placed runs are with ideal clocks.
      - as 020
      - 0
      - as 020
+   * - :doc:`022-release-1.2`
+     - both
+     - 88f7340
+     - empty build to GDS (layouts those of 020), whole sign-off of both levels at the release bars with the
+       fault cases, PASS; head order and aged flags tried in every table entry
+     - +10.9 / +23.6
+     - 0
+     - +6.7 / +5.4
+     - as 020
+     - 0
+     - as 020
