@@ -7,7 +7,9 @@ specification's verification section and the proofs after release 1.1
 with an empty build folder, ran ``make signoff``, which built both levels
 to GDS and ran the whole sign-off, in 1 hour 21 minutes 38 seconds at four threads a tool, and
 ended with exit code 0. CI (``.ci/run``) passed from a fresh clone of
-commit 88f7340 with an empty home folder in 35 minutes 55 seconds.
+commit 88f7340 with an empty home folder in 35 minutes 55 seconds, and at
+commit de3da7d, which adds only this record, the README's status and the
+tool table, in 26 minutes 19 seconds.
 
 Testbench
 ---------
@@ -52,7 +54,7 @@ entry held at 0 or at 1 in its age compare (520 variants).
 
 The twelve runs now take 78,464 cycles against 74,877 in run 021, 19.9
 seconds of wall time together in the bench check of this run (24.4 s in
-run 021, on a more loaded host). The workload run is unchanged, and with it
+run 021, with the host under another load). The workload run is unchanged, and with it
 every figure that follows its activity.
 
 Proofs
