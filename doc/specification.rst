@@ -1459,8 +1459,9 @@ a valid entry, and a refill reads the link word written in the same busy
 period (a linked lane sits in a valid entry's chain, so the slice stays
 busy from the link to the read). The mutant reads that word with the
 offset added to its stamp. The SMT checker proves it by induction for a
-table of four entries. The invariant is stated per entry and per pair,
-but the slice's 26 entries were not decided in the time that CI allows.
+table of four entries. At the slice's 26 entries neither bit-level engine
+answered in 15 minutes and the induction gave no answer in 16 minutes, so
+the proof at the slice's depth is open.
 The fault case ties the busy term to 0.
 
 Each fault that the protocol models caught is a directed case of a run.

@@ -45,7 +45,9 @@ coverage check:
 ``promoted_order`` fails when a slice places its heads out of entry order,
 since its trials then miss their pairs; with the spare entry taken from the
 highest free entry instead of the lowest (a scratch copy of the RTL, not
-committed) it failed so in every trial. ``age_stamps`` fails when an entry
+committed) the run failed with 52 errors, of which the first shown were
+such placement failures in the first trial of slices 0 to 2 (the log of
+that scratch run was not kept). ``age_stamps`` fails when an entry
 leaves a stamp bit at one value; a flood shortened from 700 to 150 cycles
 failed so. Scratch copies of the table (not committed) failed the new cases in
 every variant tried: either write branch of the order bit of six pairs of
