@@ -441,6 +441,10 @@ the lane register, and the ingress queue behind it holds. Nothing is
 allocated while it waits, so it cannot gain a hit, and its lookup stays
 valid. It allocates at the second edge after an entry is freed, when the
 freed entry has become the spare. A lane that hits an entry never waits.
+The table relies on that hold: a lane that arrived beside a waiting one
+would find the previous lane's entry through the same-address term, and
+that entry may no longer be valid, so that the lane would be linked as the
+successor of an entry without a head.
 Counter 6 counts the cycles in which every entry is in use.
 
 A lane L that hits entry e is linked as follows, where the response column
@@ -1463,6 +1467,27 @@ table of four entries. At the slice's 26 entries neither bit-level engine
 answered in 15 minutes and the induction gave no answer in 16 minutes, so
 the proof at the slice's depth is open.
 The fault case ties the busy term to 0.
+
+Slice mutants 100 and 91 of the draw with seed 3 widen the enable of the
+hot table's group clock gate, which also feeds the group gates of the issue
+arbiter and the retry queue: 100 ties it to 1, and 91 inverts its
+successor term, so that it rises where no successor is valid and may fall
+where one is. The table proofs compare every output but that enable, which
+may only rise, and check that the table as written raises it with every
+output that the arbiter and the queue read under their own gates; the
+arbiter and queue proofs show that their gate held open changes nothing
+for such inputs. Mutant 91 is a widening only where a valid successor
+implies a valid entry, which holds in the states that a reset reaches with
+the slice's ingress in front of the table (the hold above), and not with a
+free lane input: at two entries the model checker finds a difference in
+frame 6, when a lane arrives beside a waiting one and is linked to
+an entry that is not valid. Its proof therefore starts from a reset, takes
+the lane from the slice's ingress as written, and asserts three invariants
+of the table as written that make the rest inductive: a valid successor or
+a refill under way belongs to a valid entry, the spare entry is not valid,
+and the entry that a lane finds through the same-address term is valid.
+It holds at the slice's 26 entries. Its fault case drops the valid-entry
+term of the enable.
 
 Each fault that the protocol models caught is a directed case of a run.
 The model cycles become offsets between one lane's table cycle and another

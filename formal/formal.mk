@@ -4,7 +4,8 @@
 .PHONY: proofs proof-table proof-ingress proof-table-fault proof-ingress-fault proof-table-widened \
         proof-table-widened-successor proof-arbiter-gate proof-queue-gate proof-table-widened-fault \
         proof-arbiter-gate-fault proof-queue-gate-fault proof-sram-write-pin proof-sram-write-pin-fault \
-        proof-sram-read-pin proof-sram-read-pin-fault proof-table-busy proof-table-busy-fault
+        proof-sram-read-pin proof-sram-read-pin-fault proof-table-busy proof-table-busy-fault \
+        proof-table-widened-successor-fault proof-table-widened-successor-unheld
 
 FORMAL_DIR = $(BUILD)/formal
 PROOF_SECONDS ?= 900
@@ -12,11 +13,11 @@ export PROOF_SECONDS
 TABLE_DEPTH_OF_SLICE = $(shell sed -n 's/^ *parameter int TABLE_DEPTH = \([0-9]*\).*/\1/p' rtl/cas_slice.sv)
 prove = formal/prove.sh $(FORMAL_DIR)/$(1)
 
-# proof-table-widened-successor is left out: neither engine decides it (an open item)
 proofs: proof-table proof-ingress proof-table-fault proof-ingress-fault proof-table-widened \
         proof-arbiter-gate proof-queue-gate proof-table-widened-fault proof-arbiter-gate-fault proof-queue-gate-fault \
         proof-sram-write-pin proof-sram-write-pin-fault proof-sram-read-pin proof-sram-read-pin-fault \
-        proof-table-busy proof-table-busy-fault
+        proof-table-busy proof-table-busy-fault proof-table-widened-successor proof-table-widened-successor-fault \
+        proof-table-widened-successor-unheld
 
 # slice mutant 104: the reset term of entry 3's state gate enable tied so that the enable is 1
 proof-table:
@@ -43,16 +44,34 @@ proof-ingress-fault:
 # the issue arbiter's and the retry queue's. The table proofs compare every output but table_active, which
 # may only rise, and assert that the table raises it with every output that the other two units read
 # under their gates; the arbiter and queue proofs show that their gate, tied open, changes nothing for
-# such inputs. Mutant 91 would be equivalent only in states that a reset reaches, where a successor
-# implies a valid entry; its proof from reset has not been decided.
+# such inputs.
+#
+# Mutant 91 drops the successor term and adds its inverse, which raises the enable where no successor is
+# valid; it is a widening only where a valid successor implies a valid entry. That holds in the states that
+# a reset reaches with the slice's ingress in front of the table, which offers no lane while the table's
+# lane stalls; with a free lane input it fails (the unheld case below, in frame 6 at two entries: a new
+# lane arrives beside a stalled one and, through lane_same, links to the entry that last_entry names,
+# which is not valid). So its proof starts
+# from a reset, takes the lane from the ingress as written, and asserts the reachable-state invariants
+# in table_survivor that make it inductive. The fault case drops the valid-entry term of the enable.
 WIDENED = -G TABLE_DEPTH=$(TABLE_DEPTH_OF_SLICE) -G ENTRY=-1 -G ACTIVE_WIDENED=1
+WIDENED_FROM_RESET = $(WIDENED) -G FROM_RESET=1 -G INGRESS_HOLDS=1 rtl/slice_ingress.sv
 proof-table-widened:
 	$(call prove,table_widened) proved rtl/hot_table.sv 173 'assign table_active = ~rst_n' \
 	    "assign table_active = 1'b1 | ~rst_n" table_survivor.sv table_survivor $(WIDENED)
 
 proof-table-widened-successor:
 	$(call prove,table_widened_successor) proved rtl/hot_table.sv 174 '(|successor_valid)' '(~|successor_valid)' \
-	    table_survivor.sv table_survivor $(WIDENED) -G FROM_RESET=1
+	    table_survivor.sv table_survivor $(WIDENED_FROM_RESET)
+
+proof-table-widened-successor-fault:
+	$(call prove,table_widened_successor_fault) differs rtl/hot_table.sv 174 '(|entry_valid)' "(1'b0)" \
+	    table_survivor.sv table_survivor $(WIDENED_FROM_RESET)
+
+proof-table-widened-successor-unheld:
+	$(call prove,table_widened_successor_unheld) differs rtl/hot_table.sv 174 '(|successor_valid)' \
+	    '(~|successor_valid)' table_survivor.sv table_survivor -G TABLE_DEPTH=2 -G ENTRY=-1 -G ACTIVE_WIDENED=1 \
+	    -G FROM_RESET=1
 
 proof-arbiter-gate:
 	$(call prove,arbiter_gate) proved rtl/issue_arbiter.sv 78 '(~rst_n | table_active | issue_pending | issue_valid)' \

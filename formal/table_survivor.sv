@@ -8,13 +8,18 @@
 // successor flag while the successor is valid or is being refilled. Those are the only registers that
 // the always-running gate can change: allocation clears the head flag and a link or a refill writes the
 // successor flag before either is read again.
+//
+// With ENTRY = -1 and ACTIVE_WIDENED the same miter serves the mutants that widen the table's group
+// enable (slice 100 and 91 of the draw with seed 3); for 91 it also starts from a reset, takes its lane
+// from the slice's ingress (INGRESS_HOLDS) and asserts the reachable-state invariants at the end.
 module table_survivor
   import cas_pkg::*;
 #(
   parameter int TABLE_DEPTH = 26,
   parameter int ENTRY = 3,
   parameter bit ACTIVE_WIDENED = 1'b0,
-  parameter bit FROM_RESET = 1'b0
+  parameter bit FROM_RESET = 1'b0,
+  parameter bit INGRESS_HOLDS = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -35,7 +40,15 @@ module table_survivor
   input  logic [TABLE_DEPTH-1:0]   fresh_hold,
   input  logic [TABLE_DEPTH-1:0]   issue_entry,
   input  logic                     issue_pending,
-  input  logic [NUM_PORTS-1:0]     slot_ok
+  input  logic [NUM_PORTS-1:0]     slot_ok,
+  // the ingress's second request port and its reset, read only with INGRESS_HOLDS
+  input  logic                     ingress_rst_n,
+  input  logic                     req1_valid,
+  input  logic [ADDR_W-1:0]        req1_addr,
+  input  logic [DATA_W-1:0]        req1_compare,
+  input  logic [DATA_W-1:0]        req1_swap,
+  input  logic [TAG_W-1:0]         req1_tag,
+  input  logic [PORT_W-1:0]        req1_port
 );
 
   // outputs of each copy, packed in one vector in port order
@@ -88,6 +101,37 @@ module table_survivor
 
   assign issue_entry_in = ACTIVE_WIDENED ? (issue_entry & {TABLE_DEPTH{issue_pending}}) : issue_entry;
 
+  // With INGRESS_HOLDS the lane input comes from the slice's own ingress, wired as the slice wires it:
+  // the miter's lane inputs are then its two request ports, and the ingress offers its head lane only
+  // while the table's lane does not stall. It has a reset input of its own, since the slice resets its
+  // units one by one.
+  logic              in_valid_in;
+  logic [ADDR_W-1:0] in_addr_in;
+  logic [DATA_W-1:0] in_compare_in;
+  logic [DATA_W-1:0] in_swap_in;
+  logic [TAG_W-1:0]  in_tag_in;
+  logic [PORT_W-1:0] in_port_in;
+
+  if (INGRESS_HOLDS) begin : g_ingress
+    slice_ingress u_ingress (
+      .clk, .rst_n (ingress_rst_n), .test_enable,
+      .req0_valid (in_valid), .req0_ready (), .req0_addr (in_addr), .req0_compare (in_compare),
+      .req0_swap (in_swap), .req0_tag (in_tag), .req0_port (in_port),
+      .req1_valid, .req1_ready (), .req1_addr, .req1_compare, .req1_swap, .req1_tag, .req1_port,
+      .head_valid (in_valid_in), .head_addr (in_addr_in), .head_compare (in_compare_in),
+      .head_swap (in_swap_in), .head_tag (in_tag_in), .head_port (in_port_in),
+      .lane_stall (g_copy[0].lane_stall), .room_sure (g_copy[0].room_sure),
+      .index_freed (g_copy[0].retire_valid), .accept_count ()
+    );
+  end else begin : g_free_lane
+    assign in_valid_in = in_valid;
+    assign in_addr_in = in_addr;
+    assign in_compare_in = in_compare;
+    assign in_swap_in = in_swap;
+    assign in_tag_in = in_tag;
+    assign in_port_in = in_port;
+  end
+
   assign written_out = g_copy[0].out;
   assign mutant_out = g_copy[1].out;
 
@@ -95,7 +139,8 @@ module table_survivor
     .TABLE_DEPTH (TABLE_DEPTH)
   ) u_written (
     .clk, .rst_n, .test_enable, .cfg_backoff, .cfg_age_limit,
-    .in_valid, .in_addr, .in_compare, .in_swap, .in_tag, .in_port,
+    .in_valid (in_valid_in), .in_addr (in_addr_in), .in_compare (in_compare_in), .in_swap (in_swap_in),
+    .in_tag (in_tag_in), .in_port (in_port_in),
     .lane_addr (g_copy[0].lane_addr), .lane_compare (g_copy[0].lane_compare), .lane_swap (g_copy[0].lane_swap),
     .lane_tag (g_copy[0].lane_tag), .lane_port (g_copy[0].lane_port), .lane_taken (g_copy[0].lane_taken),
     .lane_stall (g_copy[0].lane_stall), .room_sure (g_copy[0].room_sure), .lane_index,
@@ -116,7 +161,8 @@ module table_survivor
     .TABLE_DEPTH (TABLE_DEPTH)
   ) u_mutant (
     .clk, .rst_n, .test_enable, .cfg_backoff, .cfg_age_limit,
-    .in_valid, .in_addr, .in_compare, .in_swap, .in_tag, .in_port,
+    .in_valid (in_valid_in), .in_addr (in_addr_in), .in_compare (in_compare_in), .in_swap (in_swap_in),
+    .in_tag (in_tag_in), .in_port (in_port_in),
     .lane_addr (g_copy[1].lane_addr), .lane_compare (g_copy[1].lane_compare), .lane_swap (g_copy[1].lane_swap),
     .lane_tag (g_copy[1].lane_tag), .lane_port (g_copy[1].lane_port), .lane_taken (g_copy[1].lane_taken),
     .lane_stall (g_copy[1].lane_stall), .room_sure (g_copy[1].room_sure), .lane_index,
@@ -220,6 +266,22 @@ module table_survivor
       lane_raises_active: assert (~g_copy[0].lane_taken | g_copy[0].table_active);
       link_raises_active: assert (~(g_copy[0].link_write | g_copy[0].link_read) | g_copy[0].table_active);
       retire_raises_active: assert (~g_copy[0].retire_valid | g_copy[0].table_active);
+    end
+  end
+
+  // States that a reset reaches under the ingress's hold, stated of the table as written from the cycle
+  // after the first: a successor, or a refill under way, belongs to a valid entry; the spare entry is
+  // free; and the entry that a lane finds through lane_same is valid. Together they make the other
+  // invariants inductive where the mutant drops the successor term: a valid successor then implies a
+  // valid entry, which keeps table_active raised.
+  if (INGRESS_HOLDS) begin : g_reachable
+    always_comb begin
+      if (!first) begin
+        successor_has_entry: assert (((u_written.successor_valid | u_written.refill) & ~u_written.entry_valid) == '0);
+        spare_is_free: assert ((u_written.spare_entry & u_written.entry_valid) == '0);
+        same_lane_entry_valid: assert (~(u_written.lane_valid & u_written.lane_same)
+                                       | ((u_written.last_entry & ~u_written.entry_valid) == '0));
+      end
     end
   end
 
