@@ -5,8 +5,9 @@ usage: drc_windows.py RUN_DIR...
 
 Each RUN_DIR is a sign-off run's output folder; its drc/window*.gds files are the windows that the deck
 ran on. A window's file keeps whole the long shapes that cross it (straps, rails), so a window is known by
-the box that the bounding boxes of its layers of 1,000 shapes or more have in common, and by that box's
-centre, to the nearest micron. Prints the windows of each run, how many of them the runs before it had
+the box that the bounding boxes of its layers of 1,000 shapes or more have in common (in a window without
+such a layer, its layers of at least half the shapes of the densest), and by that box's centre, to the
+nearest micron. Prints the windows of each run, how many of them the runs before it had
 not covered, and the windows that the runs cover together. Fails on a run without windows or a window
 that it cannot read.
 """
@@ -29,10 +30,14 @@ def windows(run_dir):
         tops = layout.top_cells()
         if len(tops) != 1:
             raise SystemExit(f'FAIL {path}: {len(tops)} top cells')
+        layers = {layer: list(tops[0].shapes(layer).each()) for layer in layout.layer_indexes()}
+        # a sparse window, beside a macro, may have no layer of 1,000 shapes: then its layers of at
+        # least half the shapes of its densest one are taken
+        densest = max((len(shapes) for shapes in layers.values()), default=0)
+        least = 1000 if densest >= 1000 else max(1, densest // 2)
         common = None
-        for layer in layout.layer_indexes():
-            shapes = list(tops[0].shapes(layer).each())
-            if len(shapes) < 1000:
+        for shapes in layers.values():
+            if len(shapes) < least:
                 continue
             box = kdb.Box()
             for shape in shapes:
