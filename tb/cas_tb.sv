@@ -1257,6 +1257,140 @@ module cas_tb;
     end_probe();
   endtask
 
+  // Every slice of the group takes one lane a cycle, and every 5 to 13 cycles a lane repeats the address of a lane
+  // LATENCY + 3 cycles before it, or LATENCY + 5 where that lane loses its fresh cycle. The first lane is answered at
+  // the edge before the second one is aged, and at an AGE_LIMIT of 0 that is the edge after the second lane's table
+  // cycle, so the second lane is promoted in the cycle in which it ages. It must reach the bank RETRY_SAMPLE + 1 cycles
+  // after the answer, in the cycle of the fresh lane accepted at the answer. Each entry must hold such second lanes with
+  // both values of every stamp bit. A successor compare with one stamp bit stuck then either ages the lane later or
+  // matched before the lane was linked, and the lane is promoted young and waits behind the fresh lanes.
+  // The limit is 0 because a flag set one cycle early is hidden by the cycle after a promotion, in which the new head is
+  // not eligible, so stamp bit 0 stuck at 0 shows only in a lane linked after the compare would match.
+  task automatic successor_stamps(int first_slice, int slices);
+    localparam int LIMIT = 0;
+    localparam int LATENCY = 19;
+    localparam int LENGTH = 1200;
+    localparam int LEAD = 40;
+    localparam int HEAD_GAP = LATENCY + 3;
+    localparam int SPACING = 5;
+    localparam int FIRST_DRAW = 11;
+    longint start;
+    longint last_fresh;
+    int taken[longint];
+    bit late_at[longint];
+    bit paired[int];
+    bit lost_cycles[int];
+    int head_of[int];
+    int unsigned draw = FIRST_DRAW;
+    bit [ADDR_W-1:0] pushed[NUM_SLICES][$];
+    cas_lane first_of[bit [ADDR_W-1:0]];
+    int checked[NUM_SLICES];
+    int offsets[NUM_SLICES][TABLE_ENTRIES][$];
+
+    // pair plan
+    // From three cycles after a second lane up to the next one, the fresh lanes lose their cycle in every second
+    // cycle, each to the one before it, and the next second lane's empty fresh cycle ends the run. A first lane
+    // on a lost cycle reaches the bank two cycles late, so it is placed two cycles earlier.
+    for (int second = LEAD, previous = -1; second < LENGTH; ) begin
+      int head = -1;
+      for (int gap = HEAD_GAP; gap <= HEAD_GAP + 2; gap += 2) begin
+        int place = second - gap;
+        bit lost = lost_cycles.exists(place) || (previous >= 0 && place >= previous + 3 && (place - previous - 3) % 2 == 0);
+        if (head < 0 && !paired.exists(place) && lost == (gap != HEAD_GAP))
+          head = place;
+      end
+      if (head < 0) begin
+        second += 2;
+        continue;
+      end
+      if (previous >= 0)
+        for (int place = previous + 3; place < second; place += 2)
+          lost_cycles[place] = 1;
+      paired[head] = 1;
+      paired[second] = 1;
+      head_of[second] = head;
+      previous = second;
+      draw = draw * 69069 + 1;
+      second += SPACING + 2 * int'(draw >> 30);
+    end
+
+    write_register(AGE_LIMIT, LIMIT);
+    begin_probe(LATENCY);
+    start = cycle + 8;
+    for (int n = 0; n < LENGTH; n++)
+      for (int slice = first_slice; slice < first_slice + slices; slice++) begin
+        bit [ADDR_W-1:0] addr = head_of.exists(n) ? pushed[slice][head_of[n]] : fresh_addr(slice);
+        pushed[slice].push_back(addr);
+        push_lane((slice + n) % NUM_PORTS, addr, start + n, 0, 1);
+      end
+    wait_answered(LENGTH + 2000);
+    last_fresh = start + LENGTH - 1 + FRESH_SAMPLE;
+
+    foreach (probe_lanes[index]) begin
+      cas_lane lane = probe_lanes[index];
+      int slice = slice_of(lane.addr);
+      if (taken.exists(lane.accepted * NUM_SLICES + slice))
+        taken[lane.accepted * NUM_SLICES + slice]++;
+      else
+        taken[lane.accepted * NUM_SLICES + slice] = 1;
+      if (!first_of.exists(lane.addr)) begin
+        first_of[lane.addr] = lane;
+        if (lane.nacks == 0 && lane.first_issue == lane.accepted + LIMIT + AGED_SAMPLE)
+          late_at[lane.accepted * NUM_SLICES + slice] = 1;
+      end
+    end
+
+    // a second lane counts where it was promoted at its aging edge and a fresh lane lost that cycle to it
+    foreach (probe_lanes[index]) begin
+      cas_lane lane = probe_lanes[index];
+      int slice = slice_of(lane.addr);
+      longint answer;
+      longint due;
+      if (first_of[lane.addr].serial == lane.serial)
+        continue;
+      answer = answered_at.exists(first_of[lane.addr].serial) ? answered_at[first_of[lane.addr].serial] : -1;
+      due = lane.accepted + LIMIT + AGED_SAMPLE;
+      if (answer + RETRY_SAMPLE + 1 > due)
+        due = answer + RETRY_SAMPLE + 1;
+      if (answer < 0 || lane.nacks != 0 || due > last_fresh)
+        continue;
+      if (lane.first_issue != due) begin
+        fail($sformatf("successor stamps: %s, promoted %0d cycles after its aging edge, reached the bank %0d cycles after its predecessor's answer, expected %0d",
+                       lane.name(), answer + 1 - (lane.accepted + LIMIT + 4), lane.first_issue - answer, due - answer));
+      end else begin
+        checked[slice]++;
+        if (answer + 1 == lane.accepted + LIMIT + 4 && late_at.exists(answer * NUM_SLICES + slice) && lane.last_id < TABLE_ENTRIES)
+          offsets[slice][lane.last_id].push_back(int'(lane.accepted - start));
+      end
+    end
+
+    for (int slice = first_slice; slice < first_slice + slices; slice++) begin
+      bit [TABLE_ENTRIES-1:0] entries = '0;
+      bit [STAMP_W-1:0] every = '1;
+      string short = "";
+      for (longint when = start; when < start + LENGTH; when++)
+        if (!taken.exists(when * NUM_SLICES + slice) || taken[when * NUM_SLICES + slice] != 1) begin
+          fail($sformatf("successor stamps: slice %0d did not take one lane in cycle %0d of the flood", slice, when - start));
+          break;
+        end
+      // the last two pairs are answered too close to the end of the flood to be judged
+      if (checked[slice] < head_of.size() - 2)
+        fail($sformatf("successor stamps: slice %0d judged %0d of %0d second lanes", slice, checked[slice], head_of.size()));
+      for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+        bit [STAMP_W-1:0] seen = stamp_bits_seen(offsets[slice][entry]);
+        entries[entry] = offsets[slice][entry].size() != 0;
+        every &= seen;
+        if (seen != '1)
+          short = {short, $sformatf(" %0d:%h", entry, seen)};
+      end
+      if (short != "")
+        fail($sformatf("successor stamps: slice %0d leaves stamp bits at one value in entries (entry:bits seen)%s", slice, short));
+      $display("successor stamps slice %0d: %0d of %0d second lanes judged, entries %h, stamp bits %h with both values in every entry",
+               slice, checked[slice], head_of.size(), entries, every);
+    end
+    end_probe();
+  endtask
+
   // Every slice takes one head an entry while the banks keep the returned credits, so that 24 heads spend the
   // credits and any further ones wait without one. Three of four issued heads are NACKed and wait, the others
   // retire, and younger heads then take the freed entries without a credit. When the credits come back the
@@ -1400,6 +1534,8 @@ module cas_tb;
     quiet_then_flood(6, 2);
     age_stamps(0, 4);
     age_stamps(4, 4);
+    successor_stamps(0, 4);
+    successor_stamps(4, 4);
     drain();
     for (int slice = 0; slice < NUM_SLICES; slice++)
       read(counter_addr(slice, 4));
