@@ -236,3 +236,15 @@ of placed runs are with ideal clocks.
      - as 020
      - 0
      - as 020
+   * - :doc:`023-proofs-and-draws`
+     - both
+     - 8f13516
+     - empty build to GDS (layouts those of 020), whole sign-off of both levels at the release bars with the
+       fault cases, PASS; not a release (the four-state simulator fails the new successor case's coverage);
+       slice mutant 91 proved; DRC draws of seeds 4 to 9 (slice) and 4 to 7 (top) on the layouts of 022
+     - +10.9 / +23.6
+     - 0
+     - +6.7 / +5.4
+     - as 020
+     - 0 in 120 / 736 windows
+     - as 020
