@@ -66,7 +66,17 @@ recorded two. So the Verilator bench, and with it the sign-off's bench
 check, passes a coverage check that fails. The flood is too short, or too
 sparse in pairs, to cover every entry. The timing checks of the case stand,
 and so do the 520 scratch failures, which were all timing errors. Neither
-the case nor the storage was changed in this run. The case's commit
+the case nor the storage was changed in this run.
+
+The fault is Verilator's (5.046 on this machine). Pushing to an element of
+an array of queues with an index that changes in a loop fills the wrong
+queues. In a ten-line module, ``one[n % 3].push_back(n)`` for n from 0 to
+5, after one push each to elements 1 and 2, gave sizes 4, 5 and 6 where 2,
+3 and 3 are right. Pushes with a constant index came out right. The bench
+keeps such arrays in several cases (``age_stamps`` and ``order_shuffled``
+among them), so under Verilator their bookkeeping can be wrong. The
+four-state simulator passes every other run and case, and is the
+reference for them until the bench avoids the construct. The case's commit
 message (449420d) states full coverage, which is wrong.
 
 Slice mutant 91
@@ -216,6 +226,8 @@ Not covered
   ``successor_stamps``, which the Verilator bench passes wrongly. The case
   needs a longer or denser flood, and the bench a storage for its offsets
   that both simulators keep alike.
+- The bench's other arrays of queues filled in loops, which Verilator
+  mishandles, were not reviewed.
 - 27 slice and 695 top DRC windows.
 - Top 107 at the slice's table depth, and without its two assumptions.
 - The top's global routing overflow of run 020.
