@@ -1562,10 +1562,12 @@ lane's bank response, which the run sweeps by a few cycles either side.
      - ``+test=hot_nack``
    * - a flood at an AGE_LIMIT of 0 and a bank latency of 19 in which a
        lane repeats the address of one accepted 22 cycles before it (24
-       where that one loses its fresh cycle), so that the first is answered at the edge before the second is aged and the second is promoted in the
-       cycle in which it ages: it must reach the bank at exactly R+6, ahead
-       of the fresh lane accepted at R, and in every slice each of the 26
-       entries holds such successors with both values of every stamp bit
+       where that one loses its fresh cycle), so that the first is answered
+       at the edge before the second is aged and the second is promoted in
+       the cycle in which it ages: it must reach the bank at exactly R+6,
+       ahead of the fresh lane accepted at R, and in every slice each of the
+       26 entries must hold such successors with both values of every stamp
+       bit, which the flood does not yet reach in 19 entries
      - ``+test=hot_nack``
    * - in every entry, a lane linked behind a head that is NACKed once at an
        odd BACKOFF (41) and then retires
