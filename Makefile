@@ -23,7 +23,7 @@ CI_TOP_FUNCTION ?= lock,design,bench,coverage,mutants
 
 ci:
 	mkdir -p $(CI_DIR)
-	$(MAKE) grade check-grade-fault
+	$(MAKE) grade check-grade-fault check-bench-queues check-bench-queues-fault
 	$(SIGNOFF) run signoff/cas_slice.toml --only $(CI_FUNCTION) --out $(CI_DIR)/slice_function
 	$(SIGNOFF) run signoff/cas_sequencer.toml --only $(CI_TOP_FUNCTION) --out $(CI_DIR)/top_function
 	$(MAKE) -j4 proofs

@@ -1,4 +1,4 @@
-.PHONY: checks-targets check-handoff-timing-fault check-scan check-scan-fault check-reset-x check-reset-x-fault check-slvt check-utilization \
+.PHONY: checks-targets check-bench-queues check-bench-queues-fault check-handoff-timing-fault check-scan check-scan-fault check-reset-x check-reset-x-fault check-slvt check-utilization \
         check-channels check-derates check-idle-power check-slvt-fault check-utilization-fault check-channels-fault \
         check-derates-fault check-idle-power-fault
 
@@ -40,8 +40,38 @@ check-handoff-timing-%: ; $(MAKE) --no-print-directory LEVEL=$* level-check-hand
 cell-kinds-%: ; $(MAKE) --no-print-directory LEVEL=$* level-cell-kinds
 check-handoff-timing-fault: ; $(MAKE) --no-print-directory LEVEL=cas_slice level-$@
 
+# Bench sources change an element of an array of queues only through constant indexes, since Verilator, which
+# the sign-off's bench check builds with, applies such a change through a variable index to the wrong queues.
+BENCH_QUEUE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' \
+                      2>/dev/null) checks/reset_x_tb.sv checks/scan_shift_tb.sv
+BENCH_QUEUE_DIR = $(CHECKS_DIR)/bench_queues
+check-bench-queues:
+	mkdir -p $(BENCH_QUEUE_DIR)
+	status=0; python3 checks/bench_queues.py $(BENCH_QUEUE_FILES) > $(BENCH_QUEUE_DIR)/report.txt || status=$$?; \
+	cat $(BENCH_QUEUE_DIR)/report.txt; sed -n '$$s/^bench_queues: /TARGET bench queues: /p' $(BENCH_QUEUE_DIR)/report.txt; \
+	exit $$status
+# bad inputs: the scripts' push written as a queue method again, a flood's push as a write to an element, and the
+# model's take of a waiting lane as a slice
+check-bench-queues-fault:
+	mkdir -p $(BENCH_QUEUE_DIR)
+	sed 's/script\[port\] = {script\[port\], request};/script[port].push_back(request);/' tb/cas_bench_pkg.sv \
+	    > $(BENCH_QUEUE_DIR)/fault_method.sv
+	sed 's/pushed\[slice\] = {pushed\[slice\], addr};/pushed[slice][pushed[slice].size()] = addr;/' tb/cas_tb.sv \
+	    > $(BENCH_QUEUE_DIR)/fault_element.sv
+	sed 's/chain\.waiting\[port\] = waiting;/chain.waiting[port] = chain.waiting[port][1:$$];/' model/cas_ref_model.sv \
+	    > $(BENCH_QUEUE_DIR)/fault_slice.sv
+	! cmp -s tb/cas_bench_pkg.sv $(BENCH_QUEUE_DIR)/fault_method.sv && ! cmp -s tb/cas_tb.sv $(BENCH_QUEUE_DIR)/fault_element.sv \
+	    && ! cmp -s model/cas_ref_model.sv $(BENCH_QUEUE_DIR)/fault_slice.sv
+	if python3 checks/bench_queues.py $(BENCH_QUEUE_DIR)/fault_method.sv $(BENCH_QUEUE_DIR)/fault_element.sv \
+	    $(BENCH_QUEUE_DIR)/fault_slice.sv > $(BENCH_QUEUE_DIR)/fault.txt; then echo "bench queue check passes a bad input"; exit 1; fi
+	cat $(BENCH_QUEUE_DIR)/fault.txt
+	grep -q 'fault_method.sv:[0-9]*: push_back through index port ' $(BENCH_QUEUE_DIR)/fault.txt
+	grep -q 'fault_element.sv:[0-9]*: element of pushed written ' $(BENCH_QUEUE_DIR)/fault.txt
+	grep -q 'fault_slice.sv:[0-9]*: queue slice up to ' $(BENCH_QUEUE_DIR)/fault.txt
+	@echo "TARGET bench queues: FAIL on all three bad inputs, as it must"
+
 # every check at both levels; one that cannot run fails, and the others still run
-CHECK_TARGETS = check-scan-cas_slice check-scan-cas_sequencer check-scan-fault check-reset-x check-reset-x-fault \
+CHECK_TARGETS = check-bench-queues check-bench-queues-fault check-scan-cas_slice check-scan-cas_sequencer check-scan-fault check-reset-x check-reset-x-fault \
                 check-slvt-cas_slice check-slvt-cas_sequencer check-utilization check-channels \
                 check-derates-cas_slice check-derates-cas_sequencer check-idle-power-cas_slice check-idle-power-cas_sequencer \
                 check-slvt-fault check-utilization-fault check-channels-fault check-derates-fault check-idle-power-fault

@@ -1585,14 +1585,25 @@ resets. Further scripts report the SLVT share, the slice's starting
 utilization, the channel widths, the derates that the timer applies, and
 idle against full-load power from the workload run's activity. The flat
 timing across the hierarchy reads each level's netlist and parasitics at SS
-and FF. ``make signoff`` runs each of these scripts once more on a
-deliberately bad input, and there each must fail:
+and FF. A script reads the testbench and the reference model and fails on
+the queue forms that Verilator 5.046, which builds the sign-off's bench,
+gets wrong: a change in place of an element of an array of queues that is
+selected by an index that is not a constant (a queue method that changes
+the queue, a write to one of its elements, or a ``ref`` argument), which
+reaches the wrong queues, and a queue slice that ends at ``$``, which
+returns the last element where it should be empty. The bench changes such
+an element only by assigning it whole. ``make signoff`` runs each of these
+scripts once more on a deliberately bad input, and there each must fail:
 
 .. list-table::
    :header-rows: 1
 
    * - Script
      - Bad input
+   * - bench queues
+     - the port scripts' push written as a queue method through the port
+       index, a flood's push as a write to an element, and the model's take
+       of a waiting lane as a slice
    * - scan chains and scan shift
      - a chain cut at one flop's scan input, and a flop whose scan enable is
        held low

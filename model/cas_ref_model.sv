@@ -146,7 +146,7 @@ package cas_ref_model_pkg;
       outstanding[key] = lane;
       if (!chains.exists(addr))
         chains[addr] = new;
-      chains[addr].waiting[port].push_back(lane);
+      chains[addr].waiting[port] = {chains[addr].waiting[port], lane};
       return lane;
     endfunction
 
@@ -155,6 +155,7 @@ package cas_ref_model_pkg;
                             bit [DATA_W-1:0] compare, bit [DATA_W-1:0] swap, longint cycle);
       cas_chain chain;
       cas_lane lane;
+      cas_lane waiting[$];
       int key = bank_key(bank, id);
 
       if (int'(addr[BANK_SEL_LSB +: BANK_SEL_W]) != bank)
@@ -190,7 +191,9 @@ package cas_ref_model_pkg;
       end else begin
         for (int port = 0; port < NUM_PORTS && lane == null; port++)
           if (chain.waiting[port].size() != 0 && chain.waiting[port][0].compare == compare && chain.waiting[port][0].swap == swap) begin
-            lane = chain.waiting[port].pop_front();
+            waiting = chain.waiting[port];
+            lane = waiting.pop_front();
+            chain.waiting[port] = waiting;
           end
         if (lane == null) begin
           for (int port = 0; port < NUM_PORTS; port++)

@@ -170,7 +170,7 @@ package cas_bench_pkg;
     lane_request_t request = make_request(addr, not_before);
     request.deadline = deadline;
     request.probe = probe;
-    script[port].push_back(request);
+    script[port] = {script[port], request};
   endfunction
 
   function automatic void stop_traffic();

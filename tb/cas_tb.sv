@@ -1229,7 +1229,7 @@ module cas_tb;
           && fresh_at.exists((aged - 1) * NUM_SLICES + slice)
           && (lane.nacks == 0 || lane.last_nack + RETRY_SAMPLE + 1 < aged)) begin
         checked[slice]++;
-        offsets[slice][lane.last_id].push_back(int'(lane.accepted - start));
+        offsets[slice][lane.last_id] = {offsets[slice][lane.last_id], int'(lane.accepted - start)};
       end
     end
 
@@ -1320,7 +1320,7 @@ module cas_tb;
     for (int n = 0; n < LENGTH; n++)
       for (int slice = first_slice; slice < first_slice + slices; slice++) begin
         bit [ADDR_W-1:0] addr = head_of.exists(n) ? pushed[slice][head_of[n]] : fresh_addr(slice);
-        pushed[slice].push_back(addr);
+        pushed[slice] = {pushed[slice], addr};
         push_lane((slice + n) % NUM_PORTS, addr, start + n, 0, 1);
       end
     wait_answered(LENGTH + 2000);
@@ -1360,7 +1360,7 @@ module cas_tb;
       end else begin
         checked[slice]++;
         if (answer + 1 == lane.accepted + LIMIT + 4 && late_at.exists(answer * NUM_SLICES + slice) && lane.last_id < TABLE_ENTRIES)
-          offsets[slice][lane.last_id].push_back(int'(lane.accepted - start));
+          offsets[slice][lane.last_id] = {offsets[slice][lane.last_id], int'(lane.accepted - start)};
       end
     end
 
@@ -1427,7 +1427,7 @@ module cas_tb;
     idle(100);
 
     for (int slice = 0; slice < NUM_SLICES; slice++)
-      issue_log[slice].delete();
+      issue_log[slice] = {};
     log_issues = 1;
     for (int bank = 0; bank < NUM_SLICES; bank++)
       credit_hold[bank] = 0;
@@ -1444,7 +1444,7 @@ module cas_tb;
                          issue_log[slice][index].name(), issue_log[slice][index].last_id));
           break;
         end
-      issue_log[slice].delete();
+      issue_log[slice] = {};
     end
     latency_min = 1;
     latency_max = BANK_ROUND_TRIP;
@@ -1730,7 +1730,7 @@ module cas_tb;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       waiting_heads(slice, step_heads[slice]);
       step_issued[slice] = null;
-      issue_log[slice].delete();
+      issue_log[slice] = {};
       released |= step_heads[slice].size() != 0;
     end
     if (!released)
@@ -1747,7 +1747,7 @@ module cas_tb;
                        step_issues[slice], step_heads[slice].size()));
       else if (step_issues[slice] == 1)
         step_issued[slice] = issue_log[slice][0];
-      issue_log[slice].delete();
+      issue_log[slice] = {};
     end
   endtask
 
@@ -1784,7 +1784,7 @@ module cas_tb;
         if (kind == "T")
           addr = chains[slice][(5 * linked[slice]++ + 1) % chains[slice].size()];
         else if (kind != "R")
-          chains[slice].push_back(addr);
+          chains[slice] = {chains[slice], addr};
         if (kind == "N")
           nack_left[addr] = 1;
         push_lane(port, addr, 0);
@@ -1802,8 +1802,8 @@ module cas_tb;
       release_one(ORDER_STEP, released);
       for (int slice = 0; slice < NUM_SLICES; slice++)
         if (step_issued[slice] != null) begin
-          expected[slice].push_back(oldest_of(step_heads[slice]));
-          taken[slice].push_back(step_issued[slice]);
+          expected[slice] = {expected[slice], oldest_of(step_heads[slice])};
+          taken[slice] = {taken[slice], step_issued[slice]};
         end
     end
     // the banks keep the credits for the next case
@@ -1923,13 +1923,16 @@ module cas_tb;
   task automatic stream_heads(string group, int row[NUM_SLICES], inout int checked[NUM_SLICES],
                               output bit entry_order[NUM_SLICES]);
     cas_lane heads[NUM_SLICES][$];
+    cas_lane sorted[$];
     longint start;
     bit done;
 
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       waiting_heads(slice, heads[slice]);
-      heads[slice].sort(lane) with (lane.serial);
-      issue_log[slice].delete();
+      sorted = heads[slice];
+      sorted.sort(lane) with (lane.serial);
+      heads[slice] = sorted;
+      issue_log[slice] = {};
     end
     log_issues = 1;
     @(negedge core_clk);
@@ -1962,7 +1965,7 @@ module cas_tb;
         end
       end
       checked[slice] += heads[slice].size();
-      issue_log[slice].delete();
+      issue_log[slice] = {};
     end
   endtask
 
@@ -2010,7 +2013,7 @@ module cas_tb;
       // a lone lane takes the spare entry, and one that took entry 0 is followed by another
       for (int attempt = 0; attempt < 2; attempt++) begin
         for (int slice = 0; slice < NUM_SLICES; slice++)
-          issue_log[slice].delete();
+          issue_log[slice] = {};
         log_issues = 1;
         @(negedge core_clk);
         for (int slice = 0; slice < NUM_SLICES; slice++)
@@ -2398,7 +2401,7 @@ module cas_tb;
       cas_lane lane = probe_lanes[index];
       int slice = slice_of(lane.addr);
       if (lane.addr != head_addr[slice])
-        fillers[slice].push_back(lane);
+        fillers[slice] = {fillers[slice], lane};
       else if (lane.port == HEAD_PORT)
         head[slice] = lane;
       else
@@ -2472,7 +2475,7 @@ module cas_tb;
             answer_when[addr] = start + ANSWER_AT + (index == 1);
             push_lane(port, addr, start + index);
           end
-          return_log[port].delete();
+          return_log[port] = {};
           log_returns = 1;
           wait_answered(200);
           log_returns = 0;
@@ -2608,6 +2611,7 @@ module cas_tb;
     localparam int RELEASE = 44;
     localparam int PASSES = 4 * NUM_PORTS;
     cas_lane held[NUM_PORTS][$];
+    cas_lane slots[$];
     cas_lane lane;
     int unsigned returned[$];
     int test_slice;
@@ -2622,8 +2626,8 @@ module cas_tb;
       probe_lanes.delete();
       for (int port = 0; port < NUM_PORTS; port++) begin
         test_slice = NUM_PORTS * (pass / NUM_PORTS % 2) + (port + pass) % NUM_PORTS;
-        held[port].delete();
-        return_log[port].delete();
+        held[port] = {};
+        return_log[port] = {};
         rsp_ready_pct[port] = 0;
         for (int index = 0; index < TOP_PLACES; index++)
           push_lane(port, fresh_addr((test_slice + NUM_PORTS) % NUM_SLICES), 0);
@@ -2647,7 +2651,9 @@ module cas_tb;
         lane = probe_lanes[index];
         for (int place = 0; place <= held[lane.port].size(); place++)
           if (place == held[lane.port].size() || answered_at[held[lane.port][place].serial] > answered_at[lane.serial]) begin
-            held[lane.port].insert(place, lane);
+            slots = held[lane.port];
+            slots.insert(place, lane);
+            held[lane.port] = slots;
             break;
           end
       end
