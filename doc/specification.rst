@@ -1567,7 +1567,7 @@ lane's bank response, which the run sweeps by a few cycles either side.
        the cycle in which it ages: it must reach the bank at exactly R+6,
        ahead of the fresh lane accepted at R, and in every slice each of the
        26 entries must hold such successors with both values of every stamp
-       bit, which the flood does not yet reach in 19 entries
+       bit (a flood of 4,800 cycles)
      - ``+test=hot_nack``
    * - in every entry, a lane linked behind a head that is NACKed once at an
        odd BACKOFF (41) and then retires

@@ -1269,7 +1269,7 @@ module cas_tb;
   task automatic successor_stamps(int first_slice, int slices);
     localparam int LIMIT = 0;
     localparam int LATENCY = 19;
-    localparam int LENGTH = 1200;
+    localparam int LENGTH = 4800;
     localparam int LEAD = 40;
     localparam int HEAD_GAP = LATENCY + 3;
     localparam int SPACING = 5;
