@@ -56,6 +56,21 @@ def strip(text):
     return "".join(out)
 
 
+def matching(text, at, step):
+    """Position of the bracket that matches text[at]: forward (step 1) from a '[', backward (step -1) from a ']'."""
+    depth = 0
+    i = at
+    while 0 <= i < len(text):
+        if text[i] == "[":
+            depth += step
+        elif text[i] == "]":
+            depth -= step
+        if depth == 0:
+            return i
+        i += step
+    raise ValueError("unbalanced brackets")
+
+
 def brackets_before(text, end):
     """Index expressions of the selects in the path that ends just before text[end], innermost last."""
     indexes = []
@@ -64,18 +79,7 @@ def brackets_before(text, end):
         while i >= 0 and text[i].isspace():
             i -= 1
         if i >= 0 and text[i] == "]":
-            depth = 0
-            j = i
-            while j >= 0:
-                if text[j] == "]":
-                    depth += 1
-                elif text[j] == "[":
-                    depth -= 1
-                    if depth == 0:
-                        break
-                j -= 1
-            if j < 0:
-                raise ValueError("unbalanced brackets")
+            j = matching(text, i, -1)
             indexes.insert(0, text[j + 1:i])
             i = j - 1
         elif i >= 0 and (text[i].isalnum() or text[i] in "_."):
@@ -212,18 +216,7 @@ def selects_from(text, open_at):
     indexes = []
     i = open_at
     while i < len(text) and text[i] == "[":
-        depth = 0
-        j = i
-        while j < len(text):
-            if text[j] == "[":
-                depth += 1
-            elif text[j] == "]":
-                depth -= 1
-                if depth == 0:
-                    break
-            j += 1
-        if j >= len(text):
-            raise ValueError("unbalanced brackets")
+        j = matching(text, i, 1)
         indexes.append(text[i + 1:j])
         i = j + 1
         while i < len(text) and text[i].isspace():
