@@ -793,7 +793,7 @@ module cas_tb;
       latency_max = round == 0 ? 14 : BANK_ROUND_TRIP;
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
         nack_pct[slice] = 10;
-        foreach (addrs[slice][index])
+        for (int index = 0; index < ADDRESSES; index++)
           addrs[slice][index] = fresh_addr(slice);
       end
       for (int group = 0; group < ADDRESSES; group += NUM_PORTS)
@@ -1168,6 +1168,31 @@ module cas_tb;
     return seen;
   endfunction
 
+  // The end of a stamp flood in one slice: it took one lane in every cycle of the flood, and each entry's judged
+  // lanes, given by their offsets into the flood, show both values of every stamp bit. Gives the entries that hold
+  // judged lanes and the stamp bits with both values in every entry.
+  function automatic void flood_coverage(string name, int slice, longint start, int length, int taken[longint],
+                                         int offsets[TABLE_ENTRIES][$], output bit [TABLE_ENTRIES-1:0] entries,
+                                         output bit [STAMP_W-1:0] every);
+    string short = "";
+    entries = '0;
+    every = '1;
+    for (longint when = start; when < start + length; when++)
+      if (!taken.exists(when * NUM_SLICES + slice) || taken[when * NUM_SLICES + slice] != 1) begin
+        fail($sformatf("%s: slice %0d did not take one lane in cycle %0d of the flood", name, slice, when - start));
+        break;
+      end
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      bit [STAMP_W-1:0] seen = stamp_bits_seen(offsets[entry]);
+      entries[entry] = offsets[entry].size() != 0;
+      every &= seen;
+      if (seen != '1)
+        short = {short, $sformatf(" %0d:%h", entry, seen)};
+    end
+    if (short != "")
+      fail($sformatf("%s: slice %0d leaves stamp bits at one value in entries (entry:bits seen)%s", name, slice, short));
+  endfunction
+
   // Every slice of the group takes one lane a cycle, and lanes NACKed in every second cycle at the start put aged
   // heads into ten of every AGE_LIMIT + 2 issue cycles, never two in a row. Each lane that loses its fresh cycle
   // to one must reach the bank exactly AGE_LIMIT + 8 cycles after its acceptance, and the fresh lane issued in the
@@ -1234,23 +1259,9 @@ module cas_tb;
     end
 
     for (int slice = first_slice; slice < first_slice + slices; slice++) begin
-      bit [TABLE_ENTRIES-1:0] entries = '0;
-      bit [STAMP_W-1:0] every = '1;
-      string short = "";
-      for (longint when = start; when < start + LENGTH; when++)
-        if (!taken.exists(when * NUM_SLICES + slice) || taken[when * NUM_SLICES + slice] != 1) begin
-          fail($sformatf("age stamps: slice %0d did not take one lane in cycle %0d of the flood", slice, when - start));
-          break;
-        end
-      for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
-        bit [STAMP_W-1:0] seen = stamp_bits_seen(offsets[slice][entry]);
-        entries[entry] = offsets[slice][entry].size() != 0;
-        every &= seen;
-        if (seen != '1)
-          short = {short, $sformatf(" %0d:%h", entry, seen)};
-      end
-      if (short != "")
-        fail($sformatf("age stamps: slice %0d leaves stamp bits at one value in entries (entry:bits seen)%s", slice, short));
+      bit [TABLE_ENTRIES-1:0] entries;
+      bit [STAMP_W-1:0] every;
+      flood_coverage("age stamps", slice, start, LENGTH, taken, offsets[slice], entries, every);
       $display("age stamps slice %0d: %0d aged issues checked, entries %h, stamp bits %h with both values in every entry",
                slice, checked[slice], entries, every);
     end
@@ -1365,26 +1376,12 @@ module cas_tb;
     end
 
     for (int slice = first_slice; slice < first_slice + slices; slice++) begin
-      bit [TABLE_ENTRIES-1:0] entries = '0;
-      bit [STAMP_W-1:0] every = '1;
-      string short = "";
-      for (longint when = start; when < start + LENGTH; when++)
-        if (!taken.exists(when * NUM_SLICES + slice) || taken[when * NUM_SLICES + slice] != 1) begin
-          fail($sformatf("successor stamps: slice %0d did not take one lane in cycle %0d of the flood", slice, when - start));
-          break;
-        end
+      bit [TABLE_ENTRIES-1:0] entries;
+      bit [STAMP_W-1:0] every;
       // the last two pairs are answered too close to the end of the flood to be judged
       if (checked[slice] < head_of.size() - 2)
         fail($sformatf("successor stamps: slice %0d judged %0d of %0d second lanes", slice, checked[slice], head_of.size()));
-      for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
-        bit [STAMP_W-1:0] seen = stamp_bits_seen(offsets[slice][entry]);
-        entries[entry] = offsets[slice][entry].size() != 0;
-        every &= seen;
-        if (seen != '1)
-          short = {short, $sformatf(" %0d:%h", entry, seen)};
-      end
-      if (short != "")
-        fail($sformatf("successor stamps: slice %0d leaves stamp bits at one value in entries (entry:bits seen)%s", slice, short));
+      flood_coverage("successor stamps", slice, start, LENGTH, taken, offsets[slice], entries, every);
       $display("successor stamps slice %0d: %0d of %0d second lanes judged, entries %h, stamp bits %h with both values in every entry",
                slice, checked[slice], head_of.size(), entries, every);
     end
@@ -1556,7 +1553,7 @@ module cas_tb;
     latency_max = 8;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       nack_pct[slice] = 100;
-      foreach (addrs[slice][index])
+      for (int index = 0; index < ADDRESSES; index++)
         addrs[slice][index] = fresh_addr(slice);
     end
     for (int lane = 0; lane < HALF; lane++)
@@ -1567,7 +1564,7 @@ module cas_tb;
     idle(12);
 
     for (int slice = 0; slice < NUM_SLICES; slice++)
-      foreach (addrs[slice][index])
+      for (int index = 0; index < ADDRESSES; index++)
         addrs[slice][index] = fresh_addr(slice);
     for (int lane = 0; lane < QUEUE_DEPTH; lane++)
       for (int slice = 0; slice < NUM_SLICES; slice++)
@@ -1650,7 +1647,7 @@ module cas_tb;
     latency_max = 8;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       nack_pct[slice] = 100;
-      foreach (addrs[slice][index])
+      for (int index = 0; index < TABLE_ENTRIES; index++)
         addrs[slice][index] = fresh_addr(slice);
     end
     for (int index = 0; index < TABLE_ENTRIES; index++)
@@ -1811,7 +1808,7 @@ module cas_tb;
     wait_answered(500);
 
     for (int slice = 0; slice < NUM_SLICES; slice++)
-      foreach (taken[slice][step])
+      for (int step = 0; step < taken[slice].size(); step++)
         if (taken[slice][step] != expected[slice][step]) begin
           fail($sformatf("order check: slice %0d spent credit %0d on %s in entry %0d, while the older %s waited in entry %0d",
                          slice, step, taken[slice][step].name(), taken[slice][step].last_id,
@@ -1896,7 +1893,7 @@ module cas_tb;
 
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       int lowest = wrapped[slice].size() != 0 ? wrapped[slice][0].last_id : -1;
-      foreach (wrapped[slice][index])
+      for (int index = 0; index < wrapped[slice].size(); index++)
         if (wrapped[slice][index].last_id < lowest)
           lowest = wrapped[slice][index].last_id;
       if (taken[slice] != null && taken[slice].last_id != lowest)
@@ -1953,7 +1950,7 @@ module cas_tb;
       if (issue_log[slice].size() != heads[slice].size())
         fail($sformatf("promoted order: slice %0d row %0d issued %0d of its %0d waiting %s for as many credits",
                        slice, row[slice], issue_log[slice].size(), heads[slice].size(), group));
-      foreach (issue_log[slice][step]) begin
+      for (int step = 0; step < issue_log[slice].size(); step++) begin
         cas_lane issued = issue_log[slice][step];
         entry_order[slice] &= issued.last_id == step;
         if (step < heads[slice].size() && issued != heads[slice][step]) begin
@@ -2414,7 +2411,7 @@ module cas_tb;
       end
       if (!answered_at.exists(head[slice].serial) || head[slice].nacks != HEAD_NACKS)
         fail($sformatf("full quota: %s was not answered after %0d NACKs within %0d cycles", head[slice].name(), HEAD_NACKS, HEAD_RETIRED_BY));
-      foreach (fillers[slice][index])
+      for (int index = 0; index < fillers[slice].size(); index++)
         if (fillers[slice][index].first_issue < 0 || !answered_at.exists(head[slice].serial)
             || fillers[slice][index].first_issue > answered_at[head[slice].serial])
           fail($sformatf("full quota: %s did not reach the bank before the head of slice %0d retired", fillers[slice][index].name(), slice));
@@ -2660,8 +2657,8 @@ module cas_tb;
       for (int port = 0; port < NUM_PORTS; port++) begin
         test_slice = NUM_PORTS * (pass / NUM_PORTS % 2) + (port + pass) % NUM_PORTS;
         returned.delete();
-        foreach (return_log[port][index])
-          foreach (held[port][place])
+        for (int index = 0; index < return_log[port].size(); index++)
+          for (int place = 0; place < held[port].size(); place++)
             if (held[port][place].serial == return_log[port][index])
               returned.push_back(place);
         in_turn = held[port].size() == SLOTS && returned.size() == SLOTS;
