@@ -248,3 +248,15 @@ of placed runs are with ideal clocks.
      - as 020
      - 0 in 120 / 736 windows
      - as 020
+   * - :doc:`024-release-1.3`
+     - both
+     - 354bde5
+     - empty build to GDS (layouts those of 020), whole sign-off of both levels at the release bars with the
+       fault cases, PASS; the bench's queues kept right under Verilator, the successor flood covering every
+       entry; DRC draws of seeds 10 to 13 (slice) on the layouts of 022
+     - +10.9 / +23.6
+     - 0
+     - +6.7 / +5.4
+     - as 020
+     - 0 in 129 / 736 windows
+     - as 020
