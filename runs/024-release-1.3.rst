@@ -275,8 +275,18 @@ the draws of runs 020, 022 and 023::
     .../drc24/slice_s13: 36 windows, 0 not in the runs before it
     together: 129 windows
 
-So 129 of the slice's 147 windows have been checked. No top draw ran in
-this run; the top stays at 736 of 1,431.
+So 129 of the slice's 147 windows have been checked. Three top seeds (8
+to 10) ran the same way on this run's build, each passed with no marker
+outside those rules, and together with the draws of runs 020, 022 and 023::
+
+    .../drc24/top_s8: 287 windows, 58 not in the runs before it
+    .../drc24/top_s9: 287 windows, 42 not in the runs before it
+    .../drc24/top_s10: 287 windows, 45 not in the runs before it
+    together: 881 windows
+
+So 881 of the top's 1,431 windows have been checked (736 after run 023).
+The first start of these three draws died when the disk filled up; they
+were run again from empty output folders.
 
 Not covered
 -----------
@@ -284,8 +294,11 @@ Not covered
 - The other directed cases were not reviewed one by one for the queue
   faults; the check rules the forms out, and their logs did not change.
 - Top mutant 107 at the slice's table depth, and without its two
-  assumptions.
-- The DRC windows outside the draws (18 of the slice's 147 and 695 of the
+  assumptions. In this run the project's induction proof at eight entries
+  (``make proof-table-busy BUSY_DEPTH=8``, 7,200 s budget) gave no answer,
+  and the bit-level PDR engine on the 26-entry miter of run 023 reached
+  frame 2 in 7,200 s and stopped undecided.
+- The DRC windows outside the draws (18 of the slice's 147 and 550 of the
   top's 1,431).
 - The top's global routing overflow of run 020.
 - ``make handoff`` was not run again (layouts identical to run 020's).

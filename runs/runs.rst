@@ -253,10 +253,10 @@ of placed runs are with ideal clocks.
      - 354bde5
      - empty build to GDS (layouts those of 020), whole sign-off of both levels at the release bars with the
        fault cases, PASS; the bench's queues kept right under Verilator, the successor flood covering every
-       entry; DRC draws of seeds 10 to 13 (slice) on the layouts of 022
+       entry; DRC draws of seeds 10 to 13 (slice) and 8 to 10 (top) on the layouts of 020
      - +10.9 / +23.6
      - 0
      - +6.7 / +5.4
      - as 020
-     - 0 in 129 / 736 windows
+     - 0 in 129 / 881 windows
      - as 020
