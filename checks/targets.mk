@@ -47,6 +47,7 @@ BENCH_QUEUE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(op
 BENCH_QUEUE_DIR = $(CHECKS_DIR)/bench_queues
 check-bench-queues:
 	mkdir -p $(BENCH_QUEUE_DIR)
+	case " $(BENCH_QUEUE_FILES) " in *" tb/cas_tb.sv "*) ;; *) echo "FAIL the bench's file list was not read"; exit 1 ;; esac
 	status=0; python3 checks/bench_queues.py $(BENCH_QUEUE_FILES) > $(BENCH_QUEUE_DIR)/report.txt || status=$$?; \
 	cat $(BENCH_QUEUE_DIR)/report.txt; sed -n '$$s/^bench_queues: /TARGET bench queues: /p' $(BENCH_QUEUE_DIR)/report.txt; \
 	exit $$status
