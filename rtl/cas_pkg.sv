@@ -26,6 +26,7 @@ package cas_pkg;
   localparam int EGRESS_SLOTS = 32;
   localparam int EGRESS_PORT_LIMIT = 16;
   localparam int STAMP_W = 10;
+  localparam int TIME_W = 20;
   localparam int RETRY_W = 4;
   localparam int BACKOFF_SHIFT_MAX = 3;
   localparam int STAT_COUNTERS = 8;

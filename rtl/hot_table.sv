@@ -62,12 +62,13 @@ module hot_table
 
   localparam int PAIRS = TABLE_DEPTH * (TABLE_DEPTH - 1) / 2;
   localparam int SHIFTED_W = CFG_BACKOFF_W + BACKOFF_SHIFT_MAX;
+  localparam int OVERDUE_MARGIN = 512;
 
   // link word fields
   localparam int LINK_PORT_LSB = QIDX_W;
   localparam int LINK_TAG_LSB = LINK_PORT_LSB + PORT_W;
   localparam int LINK_STAMP_LSB = LINK_TAG_LSB + TAG_W;
-  localparam int LINK_W = LINK_STAMP_LSB + STAMP_W;
+  localparam int LINK_W = LINK_STAMP_LSB + TIME_W;
 
   function automatic logic [TABLE_DEPTH-1:0] lowest_one(input logic [TABLE_DEPTH-1:0] value);
     logic seen;
@@ -88,7 +89,8 @@ module hot_table
   logic [TABLE_DEPTH-1:0] successor_valid;
   logic [TABLE_DEPTH-1:0] tail_is_successor;
   logic [TABLE_DEPTH-1:0] head_aged;
-  logic [TABLE_DEPTH-1:0] successor_aged;
+  logic [TABLE_DEPTH-1:0] head_overdue;
+  logic [TABLE_DEPTH-1:0] successor_overdue;
   logic [ADDR_W-1:0]        entry_addr [TABLE_DEPTH];
   logic [QIDX_W-1:0]        head_index [TABLE_DEPTH];
   logic [TAG_W-1:0]         head_tag [TABLE_DEPTH];
@@ -105,7 +107,7 @@ module hot_table
   logic [TABLE_DEPTH-1:0] settle;
   logic [TABLE_DEPTH-1:0] refill;
   logic [PAIRS-1:0]       older_pairs;
-  logic [STAMP_W-1:0]     now;
+  logic [TIME_W-1:0]      now;
 
   // lane register
   logic                   lane_valid;
@@ -131,29 +133,30 @@ module hot_table
   logic [TABLE_DEPTH-1:0] link_chain;
   logic [TABLE_DEPTH-1:0] refill_start;
   logic [TABLE_DEPTH-1:0] backoff_busy;
-  logic [TABLE_DEPTH-1:0] head_match;
-  logic [TABLE_DEPTH-1:0] successor_match;
+  logic [TABLE_DEPTH-1:0] head_past_limit;
+  logic [TABLE_DEPTH-1:0] head_turning;
+  logic [TABLE_DEPTH-1:0] successor_turning;
+  logic [TABLE_DEPTH-1:0] head_overdue_now;
+  logic [STAMP_W-1:0]     head_over [TABLE_DEPTH];
   logic [STAMP_W-1:0]     age_threshold;
+  logic [CFG_AGE_W-1:0]   age_limit;
   logic [CFG_BACKOFF_W-1:0] backoff_load;
   logic [RETRY_W-1:0]     nack_retries;
   logic [SHIFTED_W-1:0]   backoff_shifted;
   logic [QIDX_W-1:0]      read_index;
   logic [PORT_W-1:0]      read_port;
   logic [TAG_W-1:0]       read_tag;
-  logic [STAMP_W-1:0]     read_stamp;
-  logic [STAMP_W-1:0]     read_age;
-  logic                   read_aged;
+  logic [TIME_W-1:0]      read_stamp;
+  logic [TIME_W-1:0]      read_age;
+  logic                   read_overdue;
 
   // ordering and retry pick
-  logic [STAMP_W-1:0]     settle_stamp;
+  logic [STAMP_W-1:0]     settle_over;
+  logic                   settle_overdue;
   logic [TABLE_DEPTH-1:0] settle_older;
   logic [TABLE_DEPTH-1:0] precedes [TABLE_DEPTH];
   logic [TABLE_DEPTH-1:0] eligible;
   logic [TABLE_DEPTH-1:0] pick_oldest;
-  logic [TABLE_DEPTH-1:0] pick_lowest;
-  logic                   pick_ordered;
-  logic [QIDX_W-1:0]      oldest_index;
-  logic [QIDX_W-1:0]      lowest_index;
 
   // gated clocks
   logic table_clk;
@@ -290,7 +293,7 @@ module hot_table
   assign read_tag = link_read_data[LINK_STAMP_LSB-1:LINK_TAG_LSB];
   assign read_stamp = link_read_data[LINK_W-1:LINK_STAMP_LSB];
   assign read_age = now - read_stamp;
-  assign read_aged = read_age > STAMP_W'(cfg_age_limit);
+  assign read_overdue = read_age > TIME_W'(age_limit) + TIME_W'(OVERDUE_MARGIN + 1);
 
 
   // entries
@@ -299,8 +302,9 @@ module hot_table
     logic                     inflight_q;
     logic                     successor_valid_q;
     logic                     tail_is_successor_q;
-    logic                     head_aged_q;
-    logic                     successor_aged_q;
+    logic                     head_overdue_q;
+    logic                     successor_overdue_q;
+    logic [STAMP_W-1:0]       successor_over;
     logic [ADDR_W-1:0]        addr_q;
     logic [QIDX_W-1:0]        head_index_q;
     logic [TAG_W-1:0]         head_tag_q;
@@ -342,10 +346,18 @@ module hot_table
     assign link_chain[entry] = hit_vector[entry] & ((pair & ~retire_vector[entry]) | deep);
 
     assign backoff_busy[entry] = waiting_q;
-    assign head_match[entry] = head_stamp[entry] == age_threshold;
-    assign successor_match[entry] = successor_stamp[entry] == age_threshold;
-    assign age_event = (entry_valid[entry] & ~head_aged[entry] & head_match[entry])
-                     | (successor_valid[entry] & ~successor_aged[entry] & successor_match[entry]);
+    // the excess over the limit stays exact up to the margin, and a lane is marked overdue when it
+    // passes the margin. a limit written lower can raise the excess by at most 255, so no lane skips the
+    // overdue band, and every lane in the table is past its table cycle, so the excess never falls
+    // below -256.
+    assign head_over[entry] = age_threshold - head_stamp[entry];
+    assign successor_over = age_threshold - successor_stamp[entry];
+    assign head_past_limit[entry] = ~head_over[entry][STAMP_W-1];
+    assign head_turning[entry] = head_over[entry][STAMP_W-1] & ~head_over[entry][STAMP_W-2];
+    assign successor_turning[entry] = successor_over[STAMP_W-1] & ~successor_over[STAMP_W-2];
+    assign head_overdue_now[entry] = head_overdue[entry] | head_turning[entry];
+    assign age_event = (entry_valid[entry] & ~head_overdue[entry] & head_turning[entry])
+                     | (successor_valid[entry] & ~successor_overdue[entry] & successor_turning[entry]);
 
     // address
     clock_gate u_addr_gate (
@@ -377,7 +389,7 @@ module hot_table
         head_index_q <= lane_index;
         head_tag_q <= lane_tag;
         head_port_q <= lane_port;
-        head_stamp_q <= now;
+        head_stamp_q <= now[STAMP_W-1:0];
       end
     end
 
@@ -394,12 +406,12 @@ module hot_table
         successor_index_q <= read_index;
         successor_tag_q <= read_tag;
         successor_port_q <= read_port;
-        successor_stamp_q <= read_stamp;
+        successor_stamp_q <= read_stamp[STAMP_W-1:0];
       end else begin
         successor_index_q <= lane_index;
         successor_tag_q <= lane_tag;
         successor_port_q <= lane_port;
-        successor_stamp_q <= now;
+        successor_stamp_q <= now[STAMP_W-1:0];
       end
     end
 
@@ -479,19 +491,19 @@ module hot_table
       end
 
       if (head_from_lane[entry]) begin
-        head_aged_q <= 1'b0;
+        head_overdue_q <= 1'b0;
       end else if (promote[entry]) begin
-        head_aged_q <= successor_aged_q | successor_match[entry];
+        head_overdue_q <= successor_overdue_q | successor_turning[entry];
       end else begin
-        head_aged_q <= head_aged_q | head_match[entry];
+        head_overdue_q <= head_overdue_q | head_turning[entry];
       end
 
       if (link_successor[entry]) begin
-        successor_aged_q <= 1'b0;
+        successor_overdue_q <= 1'b0;
       end else if (refill[entry]) begin
-        successor_aged_q <= read_aged;
+        successor_overdue_q <= read_overdue;
       end else begin
-        successor_aged_q <= successor_aged_q | successor_match[entry];
+        successor_overdue_q <= successor_overdue_q | successor_turning[entry];
       end
     end
 
@@ -499,8 +511,9 @@ module hot_table
     assign inflight[entry] = inflight_q;
     assign successor_valid[entry] = successor_valid_q;
     assign tail_is_successor[entry] = tail_is_successor_q;
-    assign head_aged[entry] = head_aged_q;
-    assign successor_aged[entry] = successor_aged_q;
+    assign head_aged[entry] = head_overdue_now[entry] | head_past_limit[entry];
+    assign head_overdue[entry] = head_overdue_q;
+    assign successor_overdue[entry] = successor_overdue_q;
     assign entry_addr[entry] = addr_q;
     assign head_index[entry] = head_index_q;
     assign head_tag[entry] = head_tag_q;
@@ -575,33 +588,36 @@ module hot_table
     .gated_clk   (now_clk)
   );
 
-  // a stamp equal to the threshold is one cycle past the age limit. the threshold is registered with
-  // the count, so it is stale only in the first busy cycle, when no entry holds a stamp yet.
+  // a lane is aged once its stamp is at or below the threshold. the limit and the threshold are
+  // registered with the count, so they are stale only in the first busy cycles, when no entry holds a
+  // stamp yet.
   always_ff @(posedge now_clk) begin
     if (!rst_n) begin
       now <= '0;
-      age_threshold <= '1 - STAMP_W'(cfg_age_limit);
     end else begin
-      now <= now + STAMP_W'(1);
-      age_threshold <= now - STAMP_W'(cfg_age_limit);
+      now <= now + TIME_W'(1);
     end
+    age_limit <= cfg_age_limit;
+    age_threshold <= now[STAMP_W-1:0] - STAMP_W'(age_limit) - STAMP_W'(1);
   end
 
   // head order
   // a new head from a lane is younger than every other head. a promoted head is ordered one cycle
-  // later against the stamps of the other heads, and stays out of the retry pick for that cycle.
+  // later by its excess over the limit, behind every overdue head, and stays out of the retry pick for
+  // that cycle. an overdue head that is promoted goes behind the other overdue heads. the keys of the
+  // heads in the table keep their order as they age, so the order always has an oldest head.
   always_comb begin
-    settle_stamp = '0;
+    settle_over = '0;
+    settle_overdue = 1'b0;
     for (int entry = 0; entry < TABLE_DEPTH; entry++) begin
-      settle_stamp = settle_stamp | ({STAMP_W{settle[entry]}} & head_stamp[entry]);
+      settle_over = settle_over | ({STAMP_W{settle[entry]}} & head_over[entry]);
+      settle_overdue = settle_overdue | (settle[entry] & head_overdue_now[entry]);
     end
   end
 
   for (genvar entry = 0; entry < TABLE_DEPTH; entry++) begin : g_settle
-    logic [STAMP_W-1:0] difference;
-
-    assign difference = head_stamp[entry] - settle_stamp;
-    assign settle_older[entry] = ~difference[STAMP_W-1] & (difference != '0);
+    assign settle_older[entry] = ~head_overdue_now[entry]
+                               & (settle_overdue | ($signed(settle_over) > $signed(head_over[entry])));
   end
 
   clock_gate u_order_gate (
@@ -649,29 +665,20 @@ module hot_table
     assign pick_oldest[entry] = eligible[entry] & ~|(eligible & precedes[entry]);
   end
 
-  // stamps wrap after 1024 cycles, which can leave the order without an oldest head. the lowest
-  // eligible entry is taken then, so a retry is never lost. both choices are encoded before the
-  // select to keep the macro read address short.
   assign pick_valid = |eligible;
-  assign pick_lowest = lowest_one(eligible);
-  assign pick_ordered = |pick_oldest;
-  assign pick_entry = pick_ordered ? pick_oldest : pick_lowest;
+  assign pick_entry = pick_oldest;
 
   always_comb begin
-    oldest_index = '0;
-    lowest_index = '0;
+    pick_index = '0;
     pick_port = '0;
     pick_aged = 1'b0;
     pick_retried = 1'b0;
     for (int entry = 0; entry < TABLE_DEPTH; entry++) begin
-      oldest_index = oldest_index | ({QIDX_W{pick_oldest[entry]}} & head_index[entry]);
-      lowest_index = lowest_index | ({QIDX_W{pick_lowest[entry]}} & head_index[entry]);
-      pick_port = pick_port | ({PORT_W{pick_entry[entry]}} & head_port[entry]);
-      pick_aged = pick_aged | (pick_entry[entry] & head_aged[entry]);
-      pick_retried = pick_retried | (pick_entry[entry] & (retries[entry] != '0));
+      pick_index = pick_index | ({QIDX_W{pick_oldest[entry]}} & head_index[entry]);
+      pick_port = pick_port | ({PORT_W{pick_oldest[entry]}} & head_port[entry]);
+      pick_aged = pick_aged | (pick_oldest[entry] & head_aged[entry]);
+      pick_retried = pick_retried | (pick_oldest[entry] & (retries[entry] != '0));
     end
   end
-
-  assign pick_index = pick_ordered ? oldest_index : lowest_index;
 
 endmodule
