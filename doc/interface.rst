@@ -263,19 +263,22 @@ AXI4-Lite port
 The port follows AXI4-Lite, with transfers at AXI clock edges. It serves
 one write and one read at a time.
 
-The write address and the write data are captured in registers of their
-own and may arrive in either order or together. ``axil_awready`` is 1 while
-no write address is held, and ``axil_wready`` while no write data is held.
-The write is performed at the first AXI clock edge at which both are held
-and no write response waits, and ``axil_bvalid`` rises at that edge. With
-address and data accepted together at edge n, the register is written and
-``axil_bvalid`` rises at n+1, and both readies are 1 again from n+2.
+The write address and the write data are captured in registers of their own
+and may arrive in either order or together. ``axil_awready`` is 1 while no
+write address is held, and ``axil_wready`` while no write data is held. The
+write is performed at the first AXI clock edge at which both are held and no
+write response waits, and ``axil_bvalid`` rises at that edge. A response
+taken at edge m still waits at m, so the next write is performed at m+1 at
+the earliest. With address and data accepted together at edge n, the
+register is written and ``axil_bvalid`` rises at n+1, and both readies are 1
+again from n+2.
 
-``axil_arready`` is 0 while a read response waits or a counter read is in
-progress. ``axil_rvalid`` rises at the accepting edge n for a register read,
-and at n+6 for a counter read (the chain's round trip), unless the counter
-read ends with SLVERR as given in Responses below. A response can be taken
-from the edge after it rises, and it holds until it is taken.
+``axil_arready`` is 1 while no read response waits and no counter read is in
+progress, and 0 otherwise. ``axil_rvalid`` rises at the accepting edge n for
+a register read, and at n+6 for a counter read (the chain's round trip),
+unless the counter read ends with SLVERR as given in Responses below. A
+response can be taken from the edge after it rises, and it holds until it is
+taken.
 
 Registers
 ---------
@@ -366,14 +369,17 @@ last column gives the edge from which the counter includes an event.
        NACK
      - S-1
    * - 5
-     - cycle ending at edge e in which a fresh lane or a retry candidate
-       waits and the slice holds no credit
+     - cycle ending at edge e in which the fresh register or the retry
+       candidate holds a lane, the credit count is 0 and no credit pulse was
+       sampled at the edge that starts the cycle
      - e+1
    * - 6
      - cycle ending at edge e in which every table entry is in use
      - e+1
    * - 7
-     - cycle ending at edge e in which no retry-queue index is free
+     - cycle ending at edge e in which every retry-queue index is held by a
+       lane past its table cycle (an index reserved by a lane in the
+       ingress queue counts as free)
      - e+1
 
 A counter read accepted at AXI clock edge c (a ``core_clk`` edge) takes the
@@ -404,8 +410,7 @@ A transfer gets OKAY unless one of these cases applies.
      - the counter's value before the reset
    * - counter read accepted at edge c, with c <= E_a < c + 10
      - SLVERR
-     - data 0, answered at the first AXI clock edge that sees the core in
-       reset
+     - data 0, answered at the first AXI clock edge from E_a+1 on
    * - counter read accepted from E_a+1 to E_d+4, while STATUS bit 0 is 1
      - SLVERR
      - data 0, answered at once
@@ -435,8 +440,8 @@ least eight edges (E_d - E_a >= 8).
      - A lane offered at E_a is not accepted, and a response shown at E_a
        is lost. The clusters share ``core_rst_n`` and drop both too.
    * - ``clN_req_ready``
-     - 0 at every edge from E_a+1 to E_d+5. It is 1 again at E_d+6 when
-       CTRL.enable is 1, and the limit for that is E_d+8.
+     - 0 at every edge from E_a+1 to E_d+5, and 1 again at E_d+6 when
+       CTRL.enable is 1.
    * - ``clN_rsp_valid``
      - 0 from E_a+1. It rises again only for a lane accepted after the
        reset.
@@ -473,12 +478,13 @@ least 16 AXI clock edges (A_d - A_a >= 16).
      - Behaviour
    * - ``axil_awready``, ``axil_wready``, ``axil_arready``
      - 0 at every AXI clock edge from A_a+1 to A_d+2, and 1 again at A_d+3
-       (the limit is A_d+4)
    * - ``axil_bvalid``, ``axil_rvalid``
      - 0 from A_a+1, and every transfer in progress is dropped
    * - registers
      - reset values, which the core's copies take one ``core_clk`` cycle
-       later
+       later. A write performed at A_a or A_a+1 gets no response, and its
+       value holds until A_a+2, in the core's copies until one ``core_clk``
+       cycle later.
    * - counter read in the chain
      - its reply is dropped
    * - cluster and bank ports

@@ -155,8 +155,10 @@ flag is set at the edge T+AGE_LIMIT+1, where T is the edge that ends its
 table cycle. The flag stays set. An AGE_LIMIT written at AXI clock edge w
 applies to the flags set from edge w+4 on.
 
-The issue arbiter takes the fresh lane first, unless the oldest eligible
-retry head is aged. Retry heads go oldest first, in the order of acceptance
+The issue arbiter takes the fresh lane first, unless the retry candidate,
+the oldest eligible head picked in the cycle before, is aged. A head that
+becomes eligible in the cycle in which a fresh lane of its port can take
+the freed slot is issued after that lane. Retry heads go oldest first, in the order of acceptance
 at the slice, whatever table entries they hold. Consider a slice that holds
 a fresh lane in every cycle and has credits and egress slots to spare. A
 fresh lane that loses its issue cycle, or a NACKed head whose backoff has
@@ -174,17 +176,19 @@ Throughput
 ~~~~~~~~~~
 
 The request crossbar grants up to two of the four ports a cycle to one
-slice, so a port waits only when three or more ports want the same slice.
+slice, so a port waits only when three or more ports want the same slice
+in one cycle. A slice's table takes one lane a cycle, so ports that load
+one slice together share one lane a cycle.
 A behavioural model of this arbitration accepted 98.5% of offered lanes per
 port with uniformly random banks at full load, against 82% with one lane a
 slice. The workload run of the testbench at commit decfae0 measured 98.36%.
 
 A slice issues one CAS a cycle while it holds a bank credit and its egress
 can reserve a slot for the lane's port. At the longest bank round trip a
-table entry is reused after 26 cycles and an egress slot after 26 cycles,
-so the 26 entries and the pool of 32 slots sustain one new address a
+table entry is reused after 26 cycles and an egress slot is issued on again
+27 cycles after its issue edge, so the 26 entries and the pool of 32 slots sustain one new address a
 cycle. A port may hold at most 16 slots, which lets one port alone issue
-16 CAS in 26 cycles (0.62 a cycle), and two or more ports that share the
+16 CAS in 27 cycles (0.59 a cycle), and two or more ports that share the
 load evenly keep the slice issuing every cycle. The workload run of the
 testbench at commit decfae0 measured one CAS in every cycle with all four
 ports loading one slice.
@@ -604,8 +608,9 @@ offer. A response is never offered in two consecutive cycles, an offer that
 is not taken is made again later, and a stalled port never blocks another.
 The slice still sends one response a cycle while it holds two or more. A
 bank response sampled at edge R is written to its slot at R+1, offered from
-R+2 and can leave at R+3 at the earliest. A slot is reserved for 26 cycles
-from its issue edge at the longest round trip.
+R+2 and can leave at R+3 at the earliest. At the longest round trip a slot
+reserved at issue edge k is released at k+26, so the next issue on it is at
+k+27 at the earliest.
 
 Counters and counter chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,7 +621,8 @@ that starts at the register bridge, passes through slices 0 to 7 with one
 register in each and returns to the top. A request carries a valid flag, a
 done flag, a hop count (the slice number), the counter number and 32 data
 bits. A slice that sees a valid request with done clear and a hop count of
-0 puts the selected counter into the data field and sets done. It forwards
+0 puts the selected counter into the data field, sets done and keeps the
+hop count of 0. It forwards
 any other request that is not done with the hop count less one, and passes
 a done request unchanged. The slices are identical and need no index.
 
