@@ -150,27 +150,31 @@ received a NACK counts as a retry (counter 4).
 
 A lane's age is the number of busy cycles since its table cycle, where a
 busy cycle is one in which the slice holds a lane. In a loaded slice every
-cycle is busy. A head is aged when its age exceeds AGE_LIMIT, and its aged
-flag is set at the edge T+AGE_LIMIT+1, where T is the edge that ends its
-table cycle. The flag stays set. An AGE_LIMIT written at AXI clock edge w
-applies to the flags set from edge w+4 on.
+cycle is busy. A head is aged when its age exceeds AGE_LIMIT, from the edge
+T+AGE_LIMIT+1 on, where T is the edge that ends its table cycle. An
+AGE_LIMIT written at AXI clock edge w applies to the age checks from edge
+w+4 on. A lower value therefore ages every head whose age exceeds it at
+w+4, and a higher value leaves a head whose age does not exceed it no longer
+aged.
 
 The issue arbiter takes the fresh lane first, unless the retry candidate,
 the oldest eligible head picked in the cycle before, is aged. A head that
-becomes eligible in the cycle in which a fresh lane of its port can take
-the freed slot is issued after that lane. Retry heads go oldest first, in the order of acceptance
-at the slice, whatever table entries they hold. Consider a slice that holds
-a fresh lane in every cycle and has credits and egress slots to spare. A
-fresh lane that loses its issue cycle, or a NACKed head whose backoff has
-ended before it is aged, reaches the bank exactly AGE_LIMIT+2 cycles after
-the cycle in which it would have been issued as a fresh lane. For a lane
-accepted by a cluster port at edge t whose table cycle ends at t+3 (no
-other lane ahead of it in the slice), the bank samples it at edge
-t+AGE_LIMIT+8, against t+6 as a fresh lane. A NACKed head whose backoff
-ends after it is aged is sampled at exactly R+5+b. A successor that is aged
-while its head is at the bank keeps its flag when it is promoted, and the
-bank samples it at exactly R+6, ahead of the fresh lanes, where R is the
-edge at which the slice samples the head's response.
+becomes eligible in the cycle in which a fresh lane of its port can take the
+freed slot is issued after that lane. Retry heads go oldest first, in the
+order of acceptance at the slice, whatever table entries they hold and
+however long they have waited, except for the cases among overdue heads,
+those older than AGE_LIMIT+513 busy cycles, that Age and order gives.
+Consider a slice that holds a fresh lane in every cycle and has credits and
+egress slots to spare. A fresh lane that loses its issue cycle, or a NACKed
+head whose backoff has ended before it is aged, reaches the bank exactly
+AGE_LIMIT+2 cycles after the cycle in which it would have been issued as a
+fresh lane. For a lane accepted by a cluster port at edge t whose table
+cycle ends at t+3 (no other lane ahead of it in the slice), the bank samples
+it at edge t+AGE_LIMIT+8, against t+6 as a fresh lane. A NACKed head whose
+backoff ends after it is aged is sampled at exactly R+5+b. A successor that
+is aged while its head is at the bank keeps its flag when it is promoted,
+and the bank samples it at exactly R+6, ahead of the fresh lanes, where R is
+the edge at which the slice samples the head's response.
 
 Throughput
 ~~~~~~~~~~
@@ -186,12 +190,12 @@ slice. The workload run of the testbench at commit decfae0 measured 98.36%.
 A slice issues one CAS a cycle while it holds a bank credit and its egress
 can reserve a slot for the lane's port. At the longest bank round trip a
 table entry is reused after 26 cycles and an egress slot is issued on again
-27 cycles after its issue edge, so the 26 entries and the pool of 32 slots sustain one new address a
-cycle. A port may hold at most 16 slots, which lets one port alone issue
-16 CAS in 27 cycles (0.59 a cycle), and two or more ports that share the
-load evenly keep the slice issuing every cycle. The workload run of the
-testbench at commit decfae0 measured one CAS in every cycle with all four
-ports loading one slice.
+27 cycles after its issue edge, so the 26 entries and the pool of 32 slots
+sustain one new address a cycle. A port may hold at most 16 slots, which
+lets one port alone issue 16 CAS in 27 cycles (0.59 a cycle), and two or
+more ports that share the load evenly keep the slice issuing every cycle.
+The workload run of the testbench at commit decfae0 measured one CAS in
+every cycle with all four ports loading one slice.
 
 Pipeline
 --------
@@ -390,9 +394,9 @@ search.
    * - head tag, head port
      - 16, 2
      - so that a response reads no macro
-   * - head stamp, head aged
+   * - head stamp, head overdue
      - 10, 1
-     - age stamp of the head, and a sticky flag set when it is aged
+     - low bits of the head's stamp, and a flag set when it is overdue
    * - in flight
      - 1
      - the head is at the bank
@@ -405,7 +409,7 @@ search.
    * - successor valid
      - 1
      - the successor fields hold the second lane
-   * - successor index, tag, port, stamp, aged
+   * - successor index, tag, port, stamp, overdue
      - 7, 16, 2, 10, 1
      - the second lane of the chain
    * - tail index
@@ -422,8 +426,9 @@ Beside the entries the table keeps the spare entry (chosen a cycle ahead,
 the lowest free entry at the edge where a lane allocates or no spare is
 held), the entry written by the previous lane, the entry promoted in the
 previous cycle, the entry whose successor is being refilled, the age order
-of the heads (one bit for each pair of entries, 325 at 26 entries) and the
-busy-cycle counter for the age stamps.
+of the heads (one bit for each pair of entries, 325 at 26 entries), the
+busy-cycle counter for the age stamps, the age threshold and a copy of
+AGE_LIMIT.
 
 Table cycle
 ~~~~~~~~~~~
@@ -534,24 +539,46 @@ next cycle.
 Age and order
 ~~~~~~~~~~~~~
 
-A 10-bit busy-cycle counter advances in every cycle in which the slice holds
+A 20-bit busy-cycle counter advances in every cycle in which the slice holds
 a lane, and its clock is gated off while the slice is empty. A lane's stamp
-is the counter at its table cycle. Stamps are unique and increase in
-acceptance order, because one lane a cycle passes the table, and a head's
-age is the counter less its stamp, modulo 1024. The aged flags of the head
-and the successor are set when their stamp equals a threshold register,
-which holds the counter less AGE_LIMIT one cycle late, and a promoted
-successor keeps its flag. A lane read back from D is checked once with a
-full compare. A lane that waits in D
-for more than 1024 cycles can look young when it is read and is then
-marked aged at most 1024 cycles later.
+is the counter at its table cycle. Stamps increase in acceptance order,
+because one lane a cycle passes the table. Heads and successors keep the
+low 10 bits of their stamps, and the link word in D keeps all 20.
+
+A threshold register holds the counter less AGE_LIMIT less one, taken from
+a registered copy of AGE_LIMIT. The excess of a head or a successor is the
+threshold less its stamp, read as a signed 10-bit number, and equals its
+age less AGE_LIMIT less two. A lane is aged while its excess is 0 or more
+or it is overdue. A lane becomes overdue at the edge after its excess first
+reaches 512, and stays overdue, and a promoted successor keeps the flag. The
+excess of a lane that is not overdue is exact: a lane in the table is past
+its table cycle, so its excess is at least -256, and a lower AGE_LIMIT
+raises the excess by at most 255, so no lane steps over the band of 512 to
+767 in which it is marked overdue. An overdue lane is older than AGE_LIMIT+513
+busy cycles, so it is aged under every AGE_LIMIT. A lane read back from D is
+judged by its 20-bit age at the refill. It is overdue when that age exceeds
+the registered AGE_LIMIT plus 513, and its 10-bit stamp gives its excess
+from then on.
 
 The order of the heads is kept as one bit for each pair of entries. A head
 that comes from a new lane is younger than every other head. A promoted
-successor is ordered by stamp in the cycle after its promotion, head X being
-older than head Y when (stamp Y - stamp X) modulo 1024 lies in 1 to 511,
-and it is not eligible in that cycle. If wrapped stamps leave no oldest head
-among the eligible ones, the lowest-numbered eligible entry is picked.
+successor is ordered in the cycle after its promotion, and it is not
+eligible in that cycle. If it is not overdue, it is older than the heads
+that are not overdue and have a smaller excess, and younger than the rest.
+If it is overdue, it is older than every head that is not overdue and
+younger than every overdue head. As the heads age, and when AGE_LIMIT
+changes, the excess of every head that is not overdue moves by the same
+amount, and heads become overdue oldest first, so the pairs always form one
+order and any set of eligible heads has an oldest one.
+
+The order is the order of acceptance, except in three cases, all among
+overdue lanes. A successor that is overdue when it is promoted goes behind
+every head that was overdue before it, including heads accepted after it.
+A lane read back from D is judged against the AGE_LIMIT of its refill, so
+after AGE_LIMIT has been raised it can be found not overdue while younger
+heads, marked under the lower value, are overdue, and it then goes behind
+them. A lane that waits in D for 1,048,576 busy cycles or more is judged by
+its age modulo 1,048,576, so it can be found neither overdue nor aged.
 
 Bank channel and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -668,7 +695,7 @@ word, and the read data holds between reads.
      - every lane, at its index
      - retry pick, at the head index
    * - D
-     - stamp (34 to 25), tag (24 to 9), port (8 to 7), index of the next
+     - stamp (44 to 25), tag (24 to 9), port (8 to 7), index of the next
        lane (6 to 0)
      - a lane that links behind a tail that is not the head, at the tail's
        index
