@@ -1819,12 +1819,13 @@ module cas_tb;
     latency_max = BANK_ROUND_TRIP;
   endtask
 
-  // Without credits, six lone heads take the low entries, then a head A gets a successor S, and X and Y follow
-  // as new heads 250 and 580 busy cycles after S. The lone heads go first and free their entries, and when A
-  // retires, S is ordered by stamp, older than X but younger than Y, because Y's stamp lies more than
-  // 511 ahead. With X older than Y, the three leave no oldest head, and the lowest-numbered entry of them must
-  // be picked. A second chain of 21 lanes, older than S, X and Y, is at the bank during that pick. Its lanes
-  // hold low retry-queue indexes, so that the three heads read the macros above index 15.
+  // Without credits, six lone heads take the low entries, then a head A gets a successor S. The lone heads go first and
+  // free their entries, six lanes then link behind a second chain's head and take the retry-queue indexes that the
+  // lone heads freed, and X and Y follow as new heads 250 and 580 busy cycles after S, Y in one of the freed low
+  // entries. When A retires, S is the oldest of the three by acceptance, although Y's stamp lies more than 511 ahead
+  // of its own, so S must be picked whatever entries the three hold. The second chain of 27 lanes, older than S, X
+  // and Y, is at the bank during that pick. Its lanes hold the low retry-queue indexes, so that the three heads read
+  // the macros above index 15.
   task automatic order_wrapped();
     localparam int LONE_HEADS = 6;
     localparam int SECOND_LANES = 21;
@@ -1832,7 +1833,7 @@ module cas_tb;
     localparam int Y_AFTER = 580;
     localparam int WRAPPED_STEP = LONE_HEADS + 2;
     bit [ADDR_W-1:0] head_addr;
-    bit [ADDR_W-1:0] second_addr;
+    bit [ADDR_W-1:0] second_addr[NUM_SLICES];
     longint linked;
     bit released;
     cas_lane wrapped[NUM_SLICES][$];
@@ -1842,26 +1843,34 @@ module cas_tb;
     latency_max = 4;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       head_addr = fresh_addr(slice);
-      second_addr = fresh_addr(slice);
+      second_addr[slice] = fresh_addr(slice);
       repeat (LONE_HEADS)
         push_lane(slice % NUM_PORTS, fresh_addr(slice), 0);
       push_lane(slice % NUM_PORTS, head_addr, 0);
       repeat (SECOND_LANES)
-        push_lane(slice % NUM_PORTS, second_addr, 0);
+        push_lane(slice % NUM_PORTS, second_addr[slice], 0);
       push_lane(slice % NUM_PORTS, head_addr, 0);
     end
     wait_taken(500);
     linked = cycle;
-    for (int slice = 0; slice < NUM_SLICES; slice++)
-      push_lane(slice % NUM_PORTS, fresh_addr(slice), linked + X_AFTER);
-    for (int slice = 0; slice < NUM_SLICES; slice++)
-      push_lane(slice % NUM_PORTS, fresh_addr(slice), linked + Y_AFTER);
-    wait_taken(Y_AFTER + 500);
     idle(8);
     expect_no_credit();
 
     log_issues = 1;
     for (int step = 0; step <= WRAPPED_STEP; step++) begin
+      // the new heads once the lone heads have freed their entries
+      if (step == LONE_HEADS) begin
+        for (int slice = 0; slice < NUM_SLICES; slice++)
+          repeat (LONE_HEADS)
+            push_lane(slice % NUM_PORTS, second_addr[slice], 0);
+        for (int slice = 0; slice < NUM_SLICES; slice++)
+          push_lane(slice % NUM_PORTS, fresh_addr(slice), linked + X_AFTER);
+        for (int slice = 0; slice < NUM_SLICES; slice++)
+          push_lane(slice % NUM_PORTS, fresh_addr(slice), linked + Y_AFTER);
+        wait_taken(Y_AFTER + 500);
+        idle(8);
+        expect_no_credit();
+      end
       // the second chain's head stays at the bank through the next pick
       if (step == WRAPPED_STEP - 1) begin
         latency_min = BANK_ROUND_TRIP;
@@ -1891,14 +1900,24 @@ module cas_tb;
     end
     wait_answered(500);
 
+    // the heads' entries come from their issues, so they are judged once all have been at the bank
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      int lowest = wrapped[slice].size() != 0 ? wrapped[slice][0].last_id : -1;
+      cas_lane oldest;
+      int lowest;
+      if (wrapped[slice].size() == 0)
+        continue;
+      oldest = oldest_of(wrapped[slice]);
+      lowest = oldest.last_id;
       for (int index = 0; index < wrapped[slice].size(); index++)
         if (wrapped[slice][index].last_id < lowest)
           lowest = wrapped[slice][index].last_id;
-      if (taken[slice] != null && taken[slice].last_id != lowest)
-        fail($sformatf("order check: slice %0d spent the credit on %s in entry %0d, while its heads in entries %s had no oldest, so the lowest entry %0d is due",
-                       slice, taken[slice].name(), taken[slice].last_id, entries_of(wrapped[slice]), lowest));
+      if (lowest == oldest.last_id)
+        fail($sformatf("order check: in slice %0d the oldest waiting head %s holds the lowest of the entries %s, so the wrapped pick tells nothing",
+                       slice, oldest.name(), entries_of(wrapped[slice])));
+      if (taken[slice] != null && taken[slice] != oldest)
+        fail($sformatf("order check: slice %0d spent the credit on %s in entry %0d, while the oldest waiting head %s in entry %0d was due (heads in entries %s)",
+                       slice, taken[slice].name(), taken[slice].last_id, oldest.name(), oldest.last_id,
+                       entries_of(wrapped[slice])));
     end
     latency_min = 1;
     latency_max = BANK_ROUND_TRIP;
