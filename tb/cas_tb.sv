@@ -2284,6 +2284,269 @@ module cas_tb;
     end_probe();
   endtask
 
+  // heads that waited 512 busy cycles and more
+  localparam int LONGEST_BACKOFF = 255;
+  localparam int SUCCESSOR_SAMPLE = RETRY_SAMPLE + 1;
+
+  task automatic wait_cycle(longint when);
+    while (cycle < when)
+      @(negedge core_clk);
+  endtask
+
+  // The bank answers every attempt of each head in addrs a fixed number of cycles after it samples it, the last one
+  // after its own number. A head whose backoff ends after it is aged retries exactly RETRY_SAMPLE + b cycles after
+  // its NACK, so the attempts are known in advance. Each plan is set after the attempt before it was sampled,
+  // because the bank takes a planned answer by address.
+  task automatic answer_heads(bit [ADDR_W-1:0] addrs[$], longint first, int attempts, int late, int last);
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      longint sample = first + attempt * (late + RETRY_SAMPLE + LONGEST_BACKOFF);
+      wait_cycle(sample - 2);
+      foreach (addrs[index])
+        answer_when[addrs[index]] = sample + (attempt == attempts - 1 ? last : late);
+    end
+  endtask
+
+  task automatic hold_credits(int first_slice, int slices, longint from, longint to);
+    wait_cycle(from);
+    for (int slice = first_slice; slice < first_slice + slices; slice++)
+      credit_hold[slice] = 1;
+    wait_cycle(to);
+    for (int slice = first_slice; slice < first_slice + slices; slice++)
+      credit_hold[slice] = 0;
+  endtask
+
+  // one lane a cycle to a new address into each slice of the group, accepted from cycle first to cycle last
+  function automatic void age_order_flood(int first_slice, int slices, longint first, longint last);
+    for (longint when = first; when <= last; when++)
+      for (int slice = first_slice; slice < first_slice + slices; slice++)
+        push_lane(int'((slice + when) % NUM_PORTS), fresh_addr(slice), when, 0, 1);
+  endfunction
+
+  // the probe lanes of one address, in the order of acceptance
+  function automatic void lanes_of(bit [ADDR_W-1:0] addr, output cas_lane lanes[$]);
+    lanes = {};
+    foreach (probe_lanes[index])
+      if (probe_lanes[index].addr == addr)
+        lanes.push_back(probe_lanes[index]);
+    lanes.sort(lane) with (lane.serial);
+  endfunction
+
+  // In every slice of the group a head H and its successor P arrive from one port in consecutive cycles. The bank
+  // answers H 20 cycles after each attempt, three times with a NACK, so that P has waited about 860 busy cycles when
+  // H's success is sampled at R. From 300 cycles before R a lane to a new address arrives in every cycle, and the bank
+  // keeps its credits for 30 cycles that end 4 cycles before R, so that some of those lanes lose their issue cycle and
+  // wait as young retry heads. P, aged long before, must reach the bank at exactly R+6, ahead of them and of the fresh
+  // lanes.
+  task automatic successor_behind_young_heads(int first_slice, int slices);
+    localparam int LIMIT = 100;
+    localparam int NACKS = 3;
+    localparam int LATE = 20;
+    localparam int FLOOD_LEAD = 300;
+    localparam int FLOOD_TAIL = 40;
+    localparam int HOLD = 30;
+    localparam int HOLD_END = 4;
+    bit [ADDR_W-1:0] addrs[$];
+    longint start;
+    longint success;
+
+    write_register(AGE_LIMIT, LIMIT);
+    write_register(BACKOFF, LONGEST_BACKOFF);
+    begin_probe(2);
+    start = cycle + 8;
+    success = start + FRESH_SAMPLE + NACKS * (LATE + RETRY_SAMPLE + LONGEST_BACKOFF) + LATE;
+    for (int slice = first_slice; slice < first_slice + slices; slice++) begin
+      bit [ADDR_W-1:0] addr = fresh_addr(slice);
+      addrs.push_back(addr);
+      nack_left[addr] = NACKS;
+      push_lane(slice % NUM_PORTS, addr, start, 0, 1);
+      push_lane(slice % NUM_PORTS, addr, start + 1, 0, 1);
+    end
+    age_order_flood(first_slice, slices, success - FLOOD_LEAD, success + FLOOD_TAIL);
+    fork
+      answer_heads(addrs, start + FRESH_SAMPLE, NACKS + 1, LATE, LATE);
+      hold_credits(first_slice, slices, success - HOLD_END - HOLD, success - HOLD_END);
+    join
+    wait_answered(FLOOD_LEAD + 1000);
+
+    foreach (addrs[index]) begin
+      int slice = first_slice + index;
+      int young = 0;
+      cas_lane chain[$];
+      cas_lane head;
+      cas_lane successor;
+      longint answer;
+      lanes_of(addrs[index], chain);
+      if (chain.size() != 2 || !answered_at.exists(chain[0].serial)) begin
+        fail($sformatf("age order: slice %0d did not answer its head and successor", slice));
+        continue;
+      end
+      head = chain[0];
+      successor = chain[1];
+      answer = answered_at[head.serial];
+      if (answer != success)
+        fail($sformatf("age order: %s was answered at cycle %0d, expected %0d", head.name(), answer, success));
+      foreach (probe_lanes[other])
+        if (slice_of(probe_lanes[other].addr) == slice && probe_lanes[other].addr != addrs[index]
+            && probe_lanes[other].accepted <= answer && probe_lanes[other].first_issue > answer + SUCCESSOR_SAMPLE
+            && probe_lanes[other].accepted + LIMIT + AGED_SAMPLE > answer + SUCCESSOR_SAMPLE)
+          young++;
+      if (young == 0)
+        fail($sformatf("age order: slice %0d held no young retry head when %s was promoted", slice, successor.name()));
+      if (successor.first_issue != answer + SUCCESSOR_SAMPLE)
+        fail($sformatf("age order: %s, promoted after %0d busy cycles beside %0d young retry heads, reached the bank at R+%0d, expected R+%0d",
+                       successor.name(), answer + 1 - (successor.accepted + 3), young, successor.first_issue - answer,
+                       SUCCESSOR_SAMPLE));
+      $display("age order successor slice %0d: waited %0d cycles, %0d young retry heads, bank sample at R+%0d",
+               slice, answer + 1 - (successor.accepted + 3), young, successor.first_issue - answer);
+    end
+    end_probe();
+  endtask
+
+  // In every slice a head H of port 0 is NACKed three times while its successor P of port 1 waits behind it. Port 1
+  // stops taking responses, five of its lanes fill its places at the top and 16 more its slots in every slice. A head
+  // Q of port 1 arrives 635 cycles after P and cannot issue. When H retires, P has waited about 790 busy cycles, and
+  // both wait for a slot of port 1. Once the port takes responses again, P must reach the bank before Q.
+  task automatic successor_behind_full_port();
+    localparam int LIMIT = 100;
+    localparam int NACKS = 3;
+    localparam int HEAD_PORT = 0;
+    localparam int FULL_PORT = 1;
+    localparam int TOP_PLACES = 5;
+    localparam int Q_AFTER = 635;
+    localparam int FILL_AT = 12;
+    localparam int REOPEN_AFTER = 20;
+    bit [ADDR_W-1:0] head_addr[NUM_SLICES];
+    bit [ADDR_W-1:0] later_addr[NUM_SLICES];
+    longint start;
+    longint reopen;
+
+    write_register(AGE_LIMIT, LIMIT);
+    write_register(BACKOFF, LONGEST_BACKOFF);
+    begin_probe(2);
+    rsp_ready_pct[FULL_PORT] = 0;
+    start = cycle + 8;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      head_addr[slice] = fresh_addr(slice);
+      later_addr[slice] = fresh_addr(slice);
+      nack_left[head_addr[slice]] = NACKS;
+      push_lane(HEAD_PORT, head_addr[slice], start + slice, 0, 1);
+      push_lane(FULL_PORT, head_addr[slice], start + slice + 1, 0, 1);
+    end
+    for (int lane = 0; lane < TOP_PLACES; lane++)
+      push_lane(FULL_PORT, fresh_addr(NUM_SLICES - 1), start + FILL_AT);
+    for (int lane = 0; lane < EGRESS_PORT_LIMIT; lane++)
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        push_lane(FULL_PORT, fresh_addr(slice), start + 2 * FILL_AT);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      push_lane(FULL_PORT, later_addr[slice], start + slice + 1 + Q_AFTER, 0, 1);
+
+    reopen = start + NUM_SLICES + FRESH_SAMPLE + NACKS * (2 + RETRY_SAMPLE + LONGEST_BACKOFF) + 2 + REOPEN_AFTER;
+    wait_cycle(reopen);
+    rsp_ready_pct[FULL_PORT] = 100;
+    wait_answered(2000);
+
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      cas_lane chain[$];
+      cas_lane later[$];
+      cas_lane successor;
+      longint answer;
+      lanes_of(head_addr[slice], chain);
+      lanes_of(later_addr[slice], later);
+      if (chain.size() != 2 || later.size() != 1 || !answered_at.exists(chain[0].serial)) begin
+        fail($sformatf("age order: slice %0d did not take its head, successor and later head", slice));
+        continue;
+      end
+      successor = chain[1];
+      answer = answered_at[chain[0].serial];
+      if (later[0].accepted + 3 >= answer || answer + 1 - (successor.accepted + 3) < 512
+          || successor.first_issue < reopen || later[0].first_issue < reopen)
+        fail($sformatf("age order: in slice %0d %s and %s did not both wait for a slot of port %0d after the promotion",
+                       slice, successor.name(), later[0].name(), FULL_PORT));
+      else if (later[0].first_issue < successor.first_issue)
+        fail($sformatf("age order: slice %0d sent %s to the bank at cycle %0d before %s, promoted after %0d busy cycles, at %0d",
+                       slice, later[0].name(), later[0].first_issue, successor.name(),
+                       answer + 1 - (successor.accepted + 3), successor.first_issue));
+      $display("age order full port slice %0d: successor waited %0d cycles, later head %0d cycles younger, bank samples at reopen+%0d and +%0d",
+               slice, answer + 1 - (successor.accepted + 3), later[0].accepted - successor.accepted,
+               successor.first_issue - reopen, later[0].first_issue - reopen);
+    end
+    end_probe();
+  endtask
+
+  // In every slice of the group a chain H, S, U arrives from one port, and U is linked in the link macro. The bank
+  // answers H late each time, NACKs it several times and then answers it at R_H, so that U is read back from the
+  // link macro after the given wait. A lane to a new address arrives in every cycle from just after H's last issue,
+  // so that S, aged and with no other retry head, reaches the bank at R_H+6 and takes the cycle of a fresh lane. Its
+  // success is sampled at R. U, far past AGE_LIMIT, must be aged as soon as it is read back and reach the bank at
+  // exactly R+6, ahead of the fresh lanes and of the lane that lost its cycle to S.
+  task automatic linked_lane_read_back(int first_slice, int slices, int nacks, int late, int last);
+    localparam int LIMIT = 120;
+    localparam int FLOOD_LEAD = 6;
+    localparam int FLOOD_TAIL = 40;
+    bit [ADDR_W-1:0] addrs[$];
+    longint start;
+    longint retire;
+
+    write_register(AGE_LIMIT, LIMIT);
+    write_register(BACKOFF, LONGEST_BACKOFF);
+    begin_probe(2);
+    start = cycle + 8;
+    retire = start + FRESH_SAMPLE + nacks * (late + RETRY_SAMPLE + LONGEST_BACKOFF) + last;
+    for (int slice = first_slice; slice < first_slice + slices; slice++) begin
+      bit [ADDR_W-1:0] addr = fresh_addr(slice);
+      addrs.push_back(addr);
+      nack_left[addr] = nacks;
+      for (int lane = 0; lane < 3; lane++)
+        push_lane(slice % NUM_PORTS, addr, start + lane, 0, 1);
+    end
+    age_order_flood(first_slice, slices, retire - FLOOD_LEAD, retire + SUCCESSOR_SAMPLE + 2 + FLOOD_TAIL);
+    answer_heads(addrs, start + FRESH_SAMPLE, nacks + 1, late, last);
+    wait_answered(1000);
+
+    foreach (addrs[index]) begin
+      int slice = first_slice + index;
+      cas_lane chain[$];
+      longint answer;
+      longint read_back;
+      lanes_of(addrs[index], chain);
+      if (chain.size() != 3 || !answered_at.exists(chain[0].serial) || !answered_at.exists(chain[1].serial)) begin
+        fail($sformatf("age order: slice %0d did not answer its chain of three", slice));
+        continue;
+      end
+      read_back = answered_at[chain[0].serial] + 1;
+      answer = answered_at[chain[1].serial];
+      if (read_back != retire + 1)
+        fail($sformatf("age order: %s was answered at cycle %0d, expected %0d", chain[0].name(), read_back - 1, retire));
+      if (chain[1].first_issue != read_back - 1 + SUCCESSOR_SAMPLE)
+        fail($sformatf("age order: %s, promoted aged, reached the bank at R+%0d of its head's answer, expected R+%0d",
+                       chain[1].name(), chain[1].first_issue - read_back + 1, SUCCESSOR_SAMPLE));
+      if (chain[2].first_issue != answer + SUCCESSOR_SAMPLE)
+        fail($sformatf("age order: %s, read back from the link macro after %0d busy cycles, reached the bank at R+%0d, expected R+%0d",
+                       chain[2].name(), read_back - (chain[2].accepted + 3), chain[2].first_issue - answer, SUCCESSOR_SAMPLE));
+      $display("age order read back slice %0d: third lane read back after %0d cycles, promoted after %0d, bank sample at R+%0d",
+               slice, read_back - (chain[2].accepted + 3), answer + 1 - (chain[2].accepted + 3), chain[2].first_issue - answer);
+    end
+    end_probe();
+  endtask
+
+  // retry heads that waited longer than the stamps' half range
+  task automatic run_age_order();
+    power_up_reset();
+    successor_behind_young_heads(0, 3);
+    successor_behind_young_heads(3, 3);
+    successor_behind_young_heads(6, 2);
+    successor_behind_full_port();
+    for (int wait_kind = 0; wait_kind < 2; wait_kind++) begin
+      int nacks = wait_kind == 0 ? 3 : 4;
+      int last = wait_kind == 0 ? 20 : 8;
+      linked_lane_read_back(0, 3, nacks, 20, last);
+      linked_lane_read_back(3, 3, nacks, 20, last);
+      linked_lane_read_back(6, 2, nacks, 20, last);
+    end
+    write_register(AGE_LIMIT, 64);
+    write_register(BACKOFF, 8);
+  endtask
+
   // a bank that keeps its credits
   task automatic run_no_credit();
     localparam int DRY_SLICE = 5;
@@ -3091,6 +3354,7 @@ module cas_tb;
       "hot_nack": run_hot_nack();
       "full": run_full();
       "no_credit": run_no_credit();
+      "age_order": run_age_order();
       "rsp_stall": run_rsp_stall();
       "axil": run_axil();
       "core_reset": run_core_reset();
