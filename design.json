@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 9,
+    "seconds": 52,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -62,6 +62,7 @@
       "+test=hot_nack",
       "+test=full",
       "+test=no_credit",
+      "+test=age_order",
       "+test=rsp_stall",
       "+test=axil",
       "+test=core_reset",
