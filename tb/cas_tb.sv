@@ -2530,8 +2530,7 @@ module cas_tb;
   endtask
 
   // retry heads that waited longer than the stamps' half range
-  task automatic run_age_order();
-    power_up_reset();
+  task automatic age_order();
     successor_behind_young_heads(0, 3);
     successor_behind_young_heads(3, 3);
     successor_behind_young_heads(6, 2);
@@ -2575,6 +2574,7 @@ module cas_tb;
     order_shuffled();
     order_wrapped();
     promoted_order();
+    age_order();
   endtask
 
   // one response port that stops
@@ -3354,7 +3354,6 @@ module cas_tb;
       "hot_nack": run_hot_nack();
       "full": run_full();
       "no_credit": run_no_credit();
-      "age_order": run_age_order();
       "rsp_stall": run_rsp_stall();
       "axil": run_axil();
       "core_reset": run_core_reset();
