@@ -62,6 +62,7 @@
       "+test=hot_nack",
       "+test=full",
       "+test=no_credit",
+      "+test=slow_drain",
       "+test=rsp_stall",
       "+test=axil",
       "+test=core_reset",

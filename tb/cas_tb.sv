@@ -2295,6 +2295,286 @@ module cas_tb;
     promoted_order();
   endtask
 
+  // One port a slice offers a lane to a new address in every cycle, and each bank keeps its credits for 30 cycles,
+  // so that the lanes of the hold's last cycles lose their issue cycle and wait as retry heads, far below an
+  // AGE_LIMIT of 255, while the fresh lanes go on. When those heads are 65 to 90 cycles old, AGE_LIMIT falls at
+  // edge e: by a write performed at AXI clock edge e, or by an AXI reset alone, which holds the AXI logic in reset
+  // from the second AXI clock edge after the first that samples axil_rst_n low, so AGE_LIMIT is 64 from there.
+  // Every head is then past the new limit, so it is aged from e+4, and the heads must reach the bank one a cycle
+  // from e+8, oldest first, ahead of the fresh lanes.
+  task automatic limit_drop(int first_slice, int limit, bit by_reset);
+    localparam int LATENCY = 2;
+    localparam int LEAD = 40;
+    localparam int HOLD = 30;
+    localparam int YOUNGEST_AGE = 66;
+    localparam int LENGTH = 240;
+    localparam int LEAST_HEADS = 4;
+    string how = by_reset ? "AXI reset" : $sformatf("AGE_LIMIT write of %0d", limit);
+    longint start;
+    longint youngest;
+    longint change = -1;
+
+    write_register(AGE_LIMIT, 255);
+    begin_probe(LATENCY);
+    start = cycle + 8;
+    for (int n = 0; n < LENGTH; n++)
+      for (int port = 0; port < NUM_PORTS; port++)
+        push_lane(port, fresh_addr(first_slice + port), start + n, 0, 1);
+
+    idle(int'(start + LEAD - cycle));
+    @(negedge core_clk);
+    for (int port = 0; port < NUM_PORTS; port++)
+      credit_hold[first_slice + port] = 1;
+    idle(HOLD);
+    @(negedge core_clk);
+    for (int port = 0; port < NUM_PORTS; port++)
+      credit_hold[first_slice + port] = 0;
+    idle(12);
+
+    // the change waits for the youngest lane that lost its issue cycle
+    youngest = start;
+    foreach (probe_lanes[index])
+      if (probe_lanes[index].first_issue < 0 && probe_lanes[index].accepted + FRESH_SAMPLE < cycle
+          && probe_lanes[index].accepted > youngest)
+        youngest = probe_lanes[index].accepted;
+    idle(int'(youngest + YOUNGEST_AGE - cycle));
+    fork
+      if (by_reset)
+        axil_reset(AXIL_RESET_EDGES);
+      else
+        write_register(AGE_LIMIT, limit);
+      if (by_reset) begin
+        @(negedge axil_rst_n);
+        change = cycle + 4;
+      end else begin
+        do
+          @(negedge core_clk);
+        while (!axil_bvalid);
+        change = cycle - 1;
+      end
+    join
+    wait_answered(LENGTH + 2000);
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      int slice = first_slice + port;
+      cas_lane heads[$];
+      foreach (probe_lanes[index]) begin
+        cas_lane lane = probe_lanes[index];
+        if (slice_of(lane.addr) == slice && lane.accepted + FRESH_SAMPLE < change && lane.first_issue >= change)
+          heads.push_back(lane);
+      end
+      heads.sort(lane) with (lane.serial);
+      if (heads.size() < LEAST_HEADS) begin
+        fail($sformatf("limit drop by %s: slice %0d held %0d waiting heads at edge %0d, expected %0d or more",
+                       how, slice, heads.size(), change, LEAST_HEADS));
+        continue;
+      end
+      if (change - heads[0].accepted > 90 || change - heads[heads.size() - 1].accepted < 65)
+        fail($sformatf("limit drop by %s: slice %0d's heads are %0d to %0d cycles old at edge %0d, outside 65 to 90",
+                       how, slice, change - heads[heads.size() - 1].accepted, change - heads[0].accepted, change));
+      for (int step = 0; step < heads.size(); step++)
+        if (heads[step].first_issue != change + AGED_SAMPLE + step) begin
+          fail($sformatf("limit drop by %s at edge e = %0d: %s, head %0d of %0d in slice %0d, reached the bank %0d cycles after e, expected %0d",
+                         how, change, heads[step].name(), step, heads.size(), slice, heads[step].first_issue - change,
+                         AGED_SAMPLE + step));
+          break;
+        end
+      $display("limit drop by %s at edge %0d: slice %0d, %0d heads %0d to %0d cycles old, at the bank %0d to %0d cycles after e",
+               how, change, slice, heads.size(), change - heads[heads.size() - 1].accepted, change - heads[0].accepted,
+               heads[0].first_issue - change, heads[heads.size() - 1].first_issue - change);
+    end
+    write_register(AGE_LIMIT, 64);
+    end_probe();
+  endtask
+
+  // Every port offers a lane in every cycle to a random slice of its own set, and a lane goes to one of the
+  // slice's hot addresses at times. Each epoch draws BACKOFF, AGE_LIMIT, the bank latency, the NACKs of each lane
+  // and one slowly draining port, which takes a response only once in a few cycles and sends its lanes to two
+  // slices. The ports keep to a few limits, so that the wait of every lane has a bound.
+  localparam int DRAIN_LENGTH = 30000;
+  localparam int DRAIN_EPOCH = 3000;
+  localparam int DRAIN_HOT = 2;
+  localparam int DRAIN_HOT_PCT = 30;
+  localparam int DRAIN_CHAIN = 4;
+  localparam int DRAIN_LIVE = 24;
+  localparam int DRAIN_NACKS = 3;
+  localparam int DRAIN_AGE = 100;
+  localparam int DRAIN_PERIOD = 6;
+  localparam int DRAIN_SLOW_SLICES = 2;
+
+  // Wait bound, from the port edge of a lane to the edge at which its slice samples its success. A slice holds at
+  // most DRAIN_LIVE addresses and DRAIN_OLDER lanes, so neither its table nor its retry queue fills, and the lane
+  // reaches its table cycle within DRAIN_ENTRY edges, behind one lane of its port queue and four of the ingress.
+  // With at most 20 cycles at the bank, the 24 credits never run out. Each lane of its chain up to itself then
+  // needs, as the head, at most AGE_LIMIT + 2 cycles to be aged, DRAIN_NACKS backoffs of at most 255 cycles and
+  // DRAIN_NACKS + 1 attempts of DRAIN_ATTEMPT cycles from the issue to the next pick. While the head is aged and
+  // eligible, each issue goes to it or to an older head, at most DRAIN_NACKS + 1 for each lane of the slice. A cycle
+  // in which it waits for an egress slot ends once a slot frees: a fast port's slot within the longest round trip,
+  // a slow port's within two takes a slice of its port, so each issue costs at most DRAIN_ISSUE cycles.
+  localparam int DRAIN_ENTRY = 16;
+  localparam int DRAIN_OLDER = DRAIN_LIVE - DRAIN_HOT + DRAIN_HOT * DRAIN_CHAIN;
+  localparam int DRAIN_ATTEMPT = 2 + BANK_ROUND_TRIP + 4;
+  localparam int DRAIN_SLOW_SLOT = 2 * DRAIN_SLOW_SLICES * DRAIN_PERIOD;
+  localparam int DRAIN_ISSUE = DRAIN_SLOW_SLOT > DRAIN_ATTEMPT ? DRAIN_SLOW_SLOT : DRAIN_ATTEMPT;
+  localparam int DRAIN_OWN = DRAIN_AGE + 2 + DRAIN_NACKS * 255 + (DRAIN_NACKS + 1) * DRAIN_ATTEMPT;
+  localparam int WAIT_BOUND = DRAIN_ENTRY + DRAIN_CHAIN * DRAIN_OWN
+                            + (DRAIN_OLDER + DRAIN_CHAIN) * (DRAIN_NACKS + 1) * DRAIN_ISSUE;
+
+  task automatic slow_clusters();
+    bit [ADDR_W-1:0] hot[NUM_SLICES][DRAIN_HOT];
+    int hot_nacks[bit [ADDR_W-1:0]];
+    bit [ADDR_W-1:0] recent[NUM_PORTS][2];
+    int pushed[NUM_PORTS];
+    int slow = 0;
+    int period = 1;
+    bit running = 1;
+    longint longest = 0;
+    cas_lane longest_lane;
+    int over = 0;
+
+    wait_answered(1000);
+    cycle_limit = cycle + DRAIN_LENGTH + 12000;
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      for (int index = 0; index < DRAIN_HOT; index++) begin
+        hot[slice][index] = fresh_addr(slice);
+        hot_nacks[hot[slice][index]] = 0;
+      end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      pushed[port] = 0;
+      port_accepts[port] = 0;
+    end
+    measure_ports = 1;
+    probe_lanes.delete();
+    for (int bank = 0; bank < NUM_SLICES; bank++)
+      nack_pct[bank] = 0;
+
+    fork
+      while (running) begin
+        int live[NUM_SLICES];
+        int hot_lanes[bit [ADDR_W-1:0]];
+        @(negedge core_clk);
+
+        // the slow port takes a response only in one cycle of each period
+        for (int port = 0; port < NUM_PORTS; port++)
+          rsp_ready_pct[port] = port != slow || cycle % period == 0 ? 100 : 0;
+
+        // live addresses and hot lanes, and the NACKs left to each hot address's head
+        for (int slice = 0; slice < NUM_SLICES; slice++) begin
+          live[slice] = 0;
+          for (int index = 0; index < DRAIN_HOT; index++) begin
+            hot_lanes[hot[slice][index]] = 0;
+            nack_left[hot[slice][index]] = hot_nacks[hot[slice][index]];
+          end
+        end
+        foreach (model.chains[addr]) begin
+          cas_chain chain = model.chains[addr];
+          if (hot_nacks.exists(addr)) begin
+            cas_lane head = chain.at_bank != null ? chain.at_bank : chain.retry_head;
+            int count = int'(chain.at_bank != null) + int'(chain.retry_head != null);
+            for (int port = 0; port < NUM_PORTS; port++)
+              count += chain.waiting[port].size();
+            hot_lanes[addr] = count;
+            if (head != null)
+              nack_left[addr] = hot_nacks[addr] > head.nacks ? hot_nacks[addr] - head.nacks : 0;
+          end else begin
+            live[slice_of(addr)]++;
+          end
+        end
+        for (int port = 0; port < NUM_PORTS; port++)
+          for (int index = 2 - (pushed[port] - int'(port_accepts[port])); index < 2; index++)
+            if (hot_nacks.exists(recent[port][index]))
+              hot_lanes[recent[port][index]]++;
+            else
+              live[slice_of(recent[port][index])]++;
+
+        // one lane a port whose script is empty
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          int slice;
+          bit [ADDR_W-1:0] addr;
+          if (script[port].size() != 0)
+            continue;
+          do
+            slice = $urandom_range(0, NUM_SLICES - 1);
+          while (!slice_mask[port][slice]);
+          addr = hot[slice][$urandom_range(0, DRAIN_HOT - 1)];
+          if ($urandom_range(0, 99) >= DRAIN_HOT_PCT || hot_lanes[addr] >= DRAIN_CHAIN) begin
+            if (live[slice] >= DRAIN_LIVE - DRAIN_HOT)
+              continue;
+            addr = fresh_addr(slice);
+            nack_left[addr] = $urandom_range(0, DRAIN_NACKS);
+            live[slice]++;
+          end else begin
+            hot_lanes[addr]++;
+          end
+          push_lane(port, addr, 0, 0, 1);
+          pushed[port]++;
+          recent[port][0] = recent[port][1];
+          recent[port][1] = addr;
+        end
+      end
+
+      begin
+        for (int epoch = 0; epoch < DRAIN_LENGTH / DRAIN_EPOCH; epoch++) begin
+          longint epoch_end = cycle + DRAIN_EPOCH;
+          slow = epoch % NUM_PORTS;
+          period = $urandom_range(2, DRAIN_PERIOD);
+          for (int port = 0; port < NUM_PORTS; port++)
+            slice_mask[port] = '1;
+          slice_mask[slow] = '0;
+          for (int count = 0; count < DRAIN_SLOW_SLICES; count++)
+            slice_mask[slow][$urandom_range(0, NUM_SLICES - 1)] = 1;
+          foreach (hot_nacks[addr])
+            hot_nacks[addr] = $urandom_range(0, DRAIN_NACKS);
+          latency_min = $urandom_range(1, BANK_ROUND_TRIP);
+          latency_max = $urandom_range(latency_min, BANK_ROUND_TRIP);
+          write_register(BACKOFF, epoch == 0 ? 255 : $urandom_range(0, 255));
+          write_register(AGE_LIMIT, $urandom_range(0, DRAIN_AGE));
+          $display("slow drain epoch %0d at cycle %0d: port %0d takes a response every %0d cycles, BACKOFF %0d, AGE_LIMIT %0d, latency %0d to %0d",
+                   epoch, cycle, slow, period, reg_backoff, reg_age, latency_min, latency_max);
+          idle(int'(epoch_end - cycle));
+        end
+        running = 0;
+      end
+    join
+
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      for (int index = 0; index < DRAIN_HOT; index++)
+        nack_left[hot[slice][index]] = 0;
+    measure_ports = 0;
+    drain();
+    write_register(AGE_LIMIT, 64);
+    write_register(BACKOFF, 8);
+
+    foreach (probe_lanes[index]) begin
+      cas_lane lane = probe_lanes[index];
+      longint done = answered_at.exists(lane.serial) ? answered_at[lane.serial] : cycle;
+      if (done - lane.accepted > longest) begin
+        longest = done - lane.accepted;
+        longest_lane = lane;
+      end
+      if (done - lane.accepted > WAIT_BOUND) begin
+        over++;
+        if (over <= 5)
+          fail($sformatf("slow drain: %s, accepted at cycle %0d, first at the bank at %0d, answered at %0d, waited %0d cycles, over the bound of %0d",
+                         lane.name(), lane.accepted, lane.first_issue, done, done - lane.accepted, WAIT_BOUND));
+      end
+    end
+    $display("slow drain: %0d lanes, %0d over the bound of %0d cycles, longest wait %0d cycles (%s, accepted at cycle %0d, %0d NACKs)",
+             probe_lanes.size(), over, WAIT_BOUND, longest, longest_lane == null ? "none" : longest_lane.name(),
+             longest_lane == null ? 0 : longest_lane.accepted, longest_lane == null ? 0 : longest_lane.nacks);
+    probe_lanes.delete();
+  endtask
+
+  // AGE_LIMIT lowered under load, then slowly draining ports under random load
+  task automatic run_slow_drain();
+    power_up_reset();
+    limit_drop(0, 5, 0);
+    limit_drop(4, 30, 0);
+    limit_drop(0, 0, 1);
+    limit_drop(4, 0, 1);
+    slow_clusters();
+  endtask
+
   // one response port that stops
   task automatic run_rsp_stall();
     localparam int STALLED = 2;
@@ -3072,6 +3352,7 @@ module cas_tb;
       "hot_nack": run_hot_nack();
       "full": run_full();
       "no_credit": run_no_credit();
+      "slow_drain": run_slow_drain();
       "rsp_stall": run_rsp_stall();
       "axil": run_axil();
       "core_reset": run_core_reset();
