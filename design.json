@@ -62,7 +62,6 @@
       "+test=hot_nack",
       "+test=full",
       "+test=no_credit",
-      "+test=slow_drain",
       "+test=rsp_stall",
       "+test=axil",
       "+test=core_reset",

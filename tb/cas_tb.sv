@@ -2848,8 +2848,7 @@ module cas_tb;
   endtask
 
   // AGE_LIMIT lowered under load, then slowly draining ports under random load
-  task automatic run_slow_drain();
-    power_up_reset();
+  task automatic slow_drain();
     limit_drop(0, 5, 0);
     limit_drop(4, 30, 0);
     limit_drop(0, 0, 1);
@@ -2910,6 +2909,7 @@ module cas_tb;
     return_order();
     promote_at_full_quota();
     egress_rotation();
+    slow_drain();
   endtask
 
   // In every slice a head H from port 0 is NACKed twice while a lane S of its address from port 1 waits behind
@@ -3634,7 +3634,6 @@ module cas_tb;
       "hot_nack": run_hot_nack();
       "full": run_full();
       "no_credit": run_no_credit();
-      "slow_drain": run_slow_drain();
       "rsp_stall": run_rsp_stall();
       "axil": run_axil();
       "core_reset": run_core_reset();
