@@ -1565,8 +1565,15 @@ lane's bank response, which the run sweeps by a few cycles either side.
        them promoted successors, with the bank's credits handed back one at
        a time: each credit goes to the oldest waiting head
      - ``+test=no_credit``
-   * - a promoted successor and two younger heads whose stamps leave no
-       oldest head: the lowest-numbered entry is picked
+   * - a promoted successor 250 and 580 busy cycles older than two heads
+       in lower entries: the successor is picked
+     - ``+test=no_credit``
+   * - a successor promoted after 863 busy cycles beside 13 younger retry
+       heads that are not aged, at AGE_LIMIT 100: the bank samples it at
+       exactly R+6; a successor promoted after 791 busy cycles and a head
+       of its stalled port 635 cycles younger: the successor reaches the
+       bank first; a third lane read back from D after 862 and after 1,130
+       busy cycles: it reaches the bank at exactly R+6, in every slice
      - ``+test=no_credit``
    * - a full table of two-lane chains whose successors are promoted from
        entry 0 up, and of three-lane chains whose third lanes are promoted
@@ -1608,6 +1615,17 @@ lane's bank response, which the run sweeps by a few cycles either side.
    * - each port stalled with its places at the top held, while four of its
        lanes retire into another slice: they return as a rotation of their
        slot order, for every port and slice
+     - ``+test=rsp_stall``
+   * - AGE_LIMIT written from 255 to 5 or 30, and returned to 64 by an AXI
+       reset alone, while waiting heads are 65 to 90 cycles old under a
+       fresh lane in every cycle: the heads reach the bank one a cycle from
+       exactly w+8 (x+8), oldest first, in every slice
+     - ``+test=rsp_stall``
+   * - 30,000 cycles of traffic on every port with two hot addresses a
+       slice, up to three NACKs a lane at BACKOFF up to 255, and one port
+       at a time taking a response only every 2 to 6 cycles: every lane is
+       answered within a bound derived from the run's settings (7,436
+       cycles)
      - ``+test=rsp_stall``
 
 The project's own scripts check what sign-off does not measure. A scan
