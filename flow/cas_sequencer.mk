@@ -50,7 +50,9 @@ export PDN_M9_STRAPS = 1.6 9.2 21.6 10.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+# At 0.25 global routing found M6 over the band full, though every overfull edge had free tracks, and took
+# clock trunks up to the die's edge and back (136 ps of slew at two leaf buffers of slice 3's band tree).
+export ROUTING_LAYER_ADJUSTMENT = 0.15
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export SETUP_SLACK_MARGIN = 0
