@@ -8,14 +8,16 @@
 // Every use of a stamp is relative to the counter or to another stamp, so the mutant's counter may run
 // ahead by an offset (shift) that grows only while no entry is valid and no lane is held. The invariant
 // below is checked at every step and is inductive. Until the counters first part, every register of the
-// two copies is equal. From then on every register but the counter, the threshold, the stamps, the aged
-// flags and the pair order is equal, and
+// two copies is equal. From then on every register but the counter, the registered limit, the threshold,
+// the stamps, the overdue flags and the pair order is equal, and
 // - the head stamp of a valid entry, and its successor stamp while the successor is valid or is being
 //   refilled, are ahead by the shift in the mutant, and the threshold is too while any entry is valid
-// - the aged flags of those stamps are equal, and so is the order of each pair of valid entries
+// - the registered limit is equal while a lane is held or any entry is valid, since the mutant also
+//   loads it in the empty cycles
+// - the overdue flags of those stamps are equal, and so is the order of each pair of valid entries
 // - at most one entry settles.
-// The link word carries the counter out of the table, so the mutant writes its stamp field ahead by the
-// shift and is given the written copy's read data with the same shift added to its stamp field.
+// The link word carries the whole counter out of the table, so the mutant writes its stamp field ahead by
+// the shift and is given the written copy's read data with the same shift added to its stamp field.
 module busy_survivor
   import cas_pkg::*;
 #(
@@ -45,7 +47,7 @@ module busy_survivor
 
   localparam int PAIRS = TABLE_DEPTH * (TABLE_DEPTH - 1) / 2;
   localparam int STAMP_LSB = QIDX_W + PORT_W + TAG_W;
-  localparam int STAMP_MSB = STAMP_LSB + STAMP_W - 1;
+  localparam int STAMP_MSB = STAMP_LSB + TIME_W - 1;
 
   // outputs of each copy but the link write data, packed in one vector in port order
   localparam int OUT_W = ADDR_W + 2 * DATA_W + TAG_W + PORT_W + 3 + 1 + TABLE_DEPTH + 1 + QIDX_W + 1
@@ -88,8 +90,8 @@ module busy_survivor
   end
 
   // counter offset and the mutant's link read data
-  logic [STAMP_W-1:0] shift;
-  logic [DATA_W-1:0]  mutant_read_data;
+  logic [TIME_W-1:0] shift;
+  logic [DATA_W-1:0] mutant_read_data;
 
   assign shift = u_mutant.now - u_written.now;
   assign mutant_read_data = {link_read_data[DATA_W-1:STAMP_MSB+1], link_read_data[STAMP_MSB:STAMP_LSB] + shift,
@@ -160,6 +162,7 @@ module busy_survivor
   logic                   shared_equal;
   logic                   count_equal;
   logic                   threshold_ahead;
+  logic                   limit_equal;
   logic                   settle_single;
 
   assign valid = u_written.entry_valid;
@@ -176,8 +179,10 @@ module busy_survivor
                       & (u_written.spare_entry == u_mutant.spare_entry)
                       & (u_written.settle == u_mutant.settle)
                       & (u_written.refill == u_mutant.refill);
-  assign count_equal = (u_written.now == u_mutant.now) & (u_written.age_threshold == u_mutant.age_threshold);
-  assign threshold_ahead = ~|valid | (u_mutant.age_threshold - u_written.age_threshold == shift);
+  assign count_equal = (u_written.now == u_mutant.now) & (u_written.age_limit == u_mutant.age_limit)
+                     & (u_written.age_threshold == u_mutant.age_threshold);
+  assign threshold_ahead = ~|valid | (u_mutant.age_threshold - u_written.age_threshold == shift[STAMP_W-1:0]);
+  assign limit_equal = ~(u_written.lane_valid | (|valid)) | (u_written.age_limit == u_mutant.age_limit);
   assign settle_single = (u_written.settle & (u_written.settle - TABLE_DEPTH'(1))) == '0;
 
   // pair order
@@ -220,20 +225,22 @@ module busy_survivor
 
     assign successor_live = valid[entry] & (u_written.successor_valid[entry] | u_written.refill[entry]);
 
-    // stamp and aged flag, equal before the counters part and ahead by the shift after it
+    // stamp and overdue flag, equal before the counters part and ahead by the shift after it
     assign head_kept = parted
       ? (~valid[entry]
-         | ((u_mutant.g_entry[entry].head_stamp_q - u_written.g_entry[entry].head_stamp_q == shift)
-            & (u_mutant.g_entry[entry].head_aged_q == u_written.g_entry[entry].head_aged_q)))
+         | ((u_mutant.g_entry[entry].head_stamp_q - u_written.g_entry[entry].head_stamp_q
+             == shift[STAMP_W-1:0])
+            & (u_mutant.g_entry[entry].head_overdue_q == u_written.g_entry[entry].head_overdue_q)))
       : ((u_mutant.g_entry[entry].head_stamp_q == u_written.g_entry[entry].head_stamp_q)
-         & (u_mutant.g_entry[entry].head_aged_q == u_written.g_entry[entry].head_aged_q));
+         & (u_mutant.g_entry[entry].head_overdue_q == u_written.g_entry[entry].head_overdue_q));
 
     assign successor_kept = parted
       ? (~successor_live
-         | ((u_mutant.g_entry[entry].successor_stamp_q - u_written.g_entry[entry].successor_stamp_q == shift)
-            & (u_mutant.g_entry[entry].successor_aged_q == u_written.g_entry[entry].successor_aged_q)))
+         | ((u_mutant.g_entry[entry].successor_stamp_q - u_written.g_entry[entry].successor_stamp_q
+             == shift[STAMP_W-1:0])
+            & (u_mutant.g_entry[entry].successor_overdue_q == u_written.g_entry[entry].successor_overdue_q)))
       : ((u_mutant.g_entry[entry].successor_stamp_q == u_written.g_entry[entry].successor_stamp_q)
-         & (u_mutant.g_entry[entry].successor_aged_q == u_written.g_entry[entry].successor_aged_q));
+         & (u_mutant.g_entry[entry].successor_overdue_q == u_written.g_entry[entry].successor_overdue_q));
 
     assign entry_equal[entry] = fields_equal & head_kept & successor_kept;
   end
@@ -242,7 +249,7 @@ module busy_survivor
   always_comb begin
     response_to_valid: assume (~|(response_entry & ~valid));
     invariant_shared: assert (shared_equal);
-    invariant_count: assert (parted ? (threshold_ahead & settle_single) : count_equal);
+    invariant_count: assert (parted ? (threshold_ahead & limit_equal & settle_single) : count_equal);
     invariant_pairs: assert (&pair_equal);
     invariant_entries: assert (&entry_equal);
     outputs_equal: assert (g_copy[0].out == g_copy[1].out);

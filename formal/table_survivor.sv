@@ -4,10 +4,12 @@
 // entry's state gate enable is tied so that the enable is always 1.
 //
 // The invariant below is checked at every step and is inductive: every register of the two copies is
-// equal, except the aged flags of entry 3. Its head flag is equal while the entry is valid, and its
-// successor flag while the successor is valid or is being refilled. Those are the only registers that
-// the always-running gate can change: allocation clears the head flag and a link or a refill writes the
-// successor flag before either is read again.
+// equal, except the overdue flags of entry 3 and the order of the pairs that hold it. Its head flag is
+// equal while the entry is valid or settles, and its successor flag while the successor is valid or is
+// being refilled. Those flags are the only registers that the always-running gate can change: allocation
+// clears the head flag, and a link or a refill writes the successor flag, before either is read again.
+// Another entry that settles reads that head flag for the order of their pair, so the pairs of entry 3
+// are equal only while it is valid; its allocation rewrites them.
 //
 // With ENTRY = -1 and ACTIVE_WIDENED the same miter serves the mutants that widen the table's group
 // enable (slice 100 and 91 of the draw with seed 3); for 91 it also starts from a reset, takes its lane
@@ -195,16 +197,34 @@ module table_survivor
                       & (u_written.settle == u_mutant.settle)
                       & (u_written.refill == u_mutant.refill)
                       & (u_written.now == u_mutant.now)
-                      & (u_written.age_threshold == u_mutant.age_threshold)
-                      & (u_written.older_pairs == u_mutant.older_pairs);
+                      & (u_written.age_limit == u_mutant.age_limit)
+                      & (u_written.age_threshold == u_mutant.age_threshold);
+
+  // pair order
+  localparam int PAIRS = TABLE_DEPTH * (TABLE_DEPTH - 1) / 2;
+
+  logic [PAIRS-1:0] pair_equal;
+
+  for (genvar first = 0; first < TABLE_DEPTH; first++) begin : g_first
+    for (genvar second = first + 1; second < TABLE_DEPTH; second++) begin : g_second
+      localparam int PAIR = first * TABLE_DEPTH - first * (first + 1) / 2 + second - first - 1;
+
+      if ((first == ENTRY) || (second == ENTRY)) begin : g_mutated
+        assign pair_equal[PAIR] = (u_written.older_pairs[PAIR] == u_mutant.older_pairs[PAIR])
+                                | ~u_written.entry_valid[ENTRY];
+      end else begin : g_same
+        assign pair_equal[PAIR] = u_written.older_pairs[PAIR] == u_mutant.older_pairs[PAIR];
+      end
+    end
+  end
 
   // registers of each entry
   logic [TABLE_DEPTH-1:0] entry_equal;
 
   for (genvar entry = 0; entry < TABLE_DEPTH; entry++) begin : g_entry
     logic fields_equal;
-    logic head_aged_equal;
-    logic successor_aged_equal;
+    logic head_overdue_equal;
+    logic successor_overdue_equal;
 
     assign fields_equal = (u_written.g_entry[entry].valid_q == u_mutant.g_entry[entry].valid_q)
                         & (u_written.g_entry[entry].inflight_q == u_mutant.g_entry[entry].inflight_q)
@@ -224,17 +244,19 @@ module table_survivor
                         & (u_written.g_entry[entry].backoff_q == u_mutant.g_entry[entry].backoff_q)
                         & (u_written.g_entry[entry].retries_q == u_mutant.g_entry[entry].retries_q)
                         & (u_written.g_entry[entry].waiting_q == u_mutant.g_entry[entry].waiting_q);
-    assign head_aged_equal = u_written.g_entry[entry].head_aged_q == u_mutant.g_entry[entry].head_aged_q;
-    assign successor_aged_equal = u_written.g_entry[entry].successor_aged_q
-                                == u_mutant.g_entry[entry].successor_aged_q;
+    assign head_overdue_equal = u_written.g_entry[entry].head_overdue_q
+                              == u_mutant.g_entry[entry].head_overdue_q;
+    assign successor_overdue_equal = u_written.g_entry[entry].successor_overdue_q
+                                   == u_mutant.g_entry[entry].successor_overdue_q;
 
     if (entry == ENTRY) begin : g_mutated
       assign entry_equal[entry] = fields_equal
-                                & (head_aged_equal | ~u_written.g_entry[entry].valid_q)
-                                & (successor_aged_equal | ~(u_written.g_entry[entry].successor_valid_q
-                                                            | u_written.refill[entry]));
+                                & (head_overdue_equal | ~(u_written.g_entry[entry].valid_q
+                                                          | u_written.settle[entry]))
+                                & (successor_overdue_equal | ~(u_written.g_entry[entry].successor_valid_q
+                                                               | u_written.refill[entry]));
     end else begin : g_same
-      assign entry_equal[entry] = fields_equal & head_aged_equal & successor_aged_equal;
+      assign entry_equal[entry] = fields_equal & head_overdue_equal & successor_overdue_equal;
     end
   end
 
@@ -251,6 +273,7 @@ module table_survivor
       assume (!rst_n);
     end
     invariant_shared: assert (shared_equal);
+    invariant_pairs: assert (&pair_equal);
     invariant_entries: assert (&entry_equal);
     outputs_equal: assert (written_out[OUT_W-1:1] == mutant_out[OUT_W-1:1]);
     active_kept: assert ((written_out[0] == mutant_out[0]) | (ACTIVE_WIDENED & mutant_out[0]));
