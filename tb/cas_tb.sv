@@ -1629,6 +1629,7 @@ module cas_tb;
     idle(QUIET_CYCLES + 10);
     for (int slice = 0; slice < NUM_SLICES; slice++)
       read_counters(slice);
+    past_band();
   endtask
 
   // A core reset while every table entry of every slice is in use and waits for a credit, neither in
@@ -2337,9 +2338,7 @@ module cas_tb;
   // keeps its credits for 30 cycles that end 4 cycles before R, so that some of those lanes lose their issue cycle and
   // wait as young retry heads. P, aged long before, must reach the bank at exactly R+6, ahead of them and of the fresh
   // lanes.
-  task automatic successor_behind_young_heads(int first_slice, int slices);
-    localparam int LIMIT = 100;
-    localparam int NACKS = 3;
+  task automatic successor_behind_young_heads(int first_slice, int slices, int limit = 100, int nacks = 3);
     localparam int LATE = 20;
     localparam int FLOOD_LEAD = 300;
     localparam int FLOOD_TAIL = 40;
@@ -2349,21 +2348,21 @@ module cas_tb;
     longint start;
     longint success;
 
-    write_register(AGE_LIMIT, LIMIT);
+    write_register(AGE_LIMIT, limit);
     write_register(BACKOFF, LONGEST_BACKOFF);
     begin_probe(2);
     start = cycle + 8;
-    success = start + FRESH_SAMPLE + NACKS * (LATE + RETRY_SAMPLE + LONGEST_BACKOFF) + LATE;
+    success = start + FRESH_SAMPLE + nacks * (LATE + RETRY_SAMPLE + LONGEST_BACKOFF) + LATE;
     for (int slice = first_slice; slice < first_slice + slices; slice++) begin
       bit [ADDR_W-1:0] addr = fresh_addr(slice);
       addrs.push_back(addr);
-      nack_left[addr] = NACKS;
+      nack_left[addr] = nacks;
       push_lane(slice % NUM_PORTS, addr, start, 0, 1);
       push_lane(slice % NUM_PORTS, addr, start + 1, 0, 1);
     end
     age_order_flood(first_slice, slices, success - FLOOD_LEAD, success + FLOOD_TAIL);
     fork
-      answer_heads(addrs, start + FRESH_SAMPLE, NACKS + 1, LATE, LATE);
+      answer_heads(addrs, start + FRESH_SAMPLE, nacks + 1, LATE, LATE);
       hold_credits(first_slice, slices, success - HOLD_END - HOLD, success - HOLD_END);
     join
     wait_answered(FLOOD_LEAD + 1000);
@@ -2388,7 +2387,7 @@ module cas_tb;
       foreach (probe_lanes[other])
         if (slice_of(probe_lanes[other].addr) == slice && probe_lanes[other].addr != addrs[index]
             && probe_lanes[other].accepted <= answer && probe_lanes[other].first_issue > answer + SUCCESSOR_SAMPLE
-            && probe_lanes[other].accepted + LIMIT + AGED_SAMPLE > answer + SUCCESSOR_SAMPLE)
+            && probe_lanes[other].accepted + limit + AGED_SAMPLE > answer + SUCCESSOR_SAMPLE)
           young++;
       if (young == 0)
         fail($sformatf("age order: slice %0d held no young retry head when %s was promoted", slice, successor.name()));
@@ -2479,15 +2478,14 @@ module cas_tb;
   // so that S, aged and with no other retry head, reaches the bank at R_H+6 and takes the cycle of a fresh lane. Its
   // success is sampled at R. U, far past AGE_LIMIT, must be aged as soon as it is read back and reach the bank at
   // exactly R+6, ahead of the fresh lanes and of the lane that lost its cycle to S.
-  task automatic linked_lane_read_back(int first_slice, int slices, int nacks, int late, int last);
-    localparam int LIMIT = 120;
+  task automatic linked_lane_read_back(int first_slice, int slices, int nacks, int late, int last, int limit = 120);
     localparam int FLOOD_LEAD = 6;
     localparam int FLOOD_TAIL = 40;
     bit [ADDR_W-1:0] addrs[$];
     longint start;
     longint retire;
 
-    write_register(AGE_LIMIT, LIMIT);
+    write_register(AGE_LIMIT, limit);
     write_register(BACKOFF, LONGEST_BACKOFF);
     begin_probe(2);
     start = cycle + 8;
@@ -2542,6 +2540,235 @@ module cas_tb;
       linked_lane_read_back(3, 3, nacks, 20, last);
       linked_lane_read_back(6, 2, nacks, 20, last);
     end
+    write_register(AGE_LIMIT, 64);
+    write_register(BACKOFF, 8);
+  endtask
+
+  // lanes past the overdue band
+  // An excess of 768 to 1023 reads as negative, so a lane there is aged only through its overdue flag.
+
+  // In every slice the bank keeps its credits, lanes that retire spend all 24, and lone heads and chains of three then
+  // wait for a credit with no other event on their entries until each lone head and each successor has an excess of
+  // about 790. The flag of a lone head is set only by its own age, and that of a successor only by its own, because
+  // the head before it turned in the cycle before. The third lane of a chain waits in the link macro and is judged by
+  // its 20-bit age when it is read back. The credits then return under a flood of fresh lanes, and every waiting head,
+  // in acceptance order, and every later lane of a chain must reach the bank within IDLE_BOUND cycles.
+  localparam int IDLE_PAIRS = 8;
+  localparam int IDLE_BOUND = 100;
+
+  task automatic idle_past_band(bit chain_first);
+    localparam int LIMIT = 0;
+    localparam int FIRST_IDLE = 40;
+    localparam int RELEASE = FIRST_IDLE + 4 * IDLE_PAIRS + 3 + 2 + 790;
+    localparam int FLOOD_LEAD = 4;
+    localparam int FLOOD_TAIL = 140;
+    localparam int GROUP_GAP = 150;
+    bit [ADDR_W-1:0] lone[NUM_SLICES][IDLE_PAIRS];
+    bit [ADDR_W-1:0] chained[NUM_SLICES][IDLE_PAIRS];
+    bit [TABLE_ENTRIES-1:0] lone_entries[NUM_SLICES] = '{default: '0};
+    bit [TABLE_ENTRIES-1:0] chain_entries[NUM_SLICES] = '{default: '0};
+    longint start;
+
+    write_register(AGE_LIMIT, LIMIT);
+    begin_probe(2);
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      credit_hold[slice] = 1;
+      for (int pair = 0; pair < IDLE_PAIRS; pair++) begin
+        lone[slice][pair] = fresh_addr(slice);
+        chained[slice][pair] = fresh_addr(slice);
+      end
+    end
+    start = cycle + 8;
+
+    // spenders, waiting lanes and the flood, in time order for every port
+    for (longint when = start; when <= start + 2 * GROUP_GAP + RELEASE + FLOOD_TAIL; when++)
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        int offset = int'(when - start) - (slice / 3) * GROUP_GAP;
+        int place = offset - FIRST_IDLE;
+        if (offset >= 0 && offset < BANK_CREDITS)
+          push_lane(slice % NUM_PORTS, fresh_addr(slice), when);
+        if (place >= 0 && place < 4 * IDLE_PAIRS) begin
+          int step = (place % 4 + (chain_first ? 0 : 3)) % 4;
+          push_lane(slice % NUM_PORTS, step == 3 ? lone[slice][place / 4] : chained[slice][place / 4], when, 0, 1);
+        end
+        if (offset >= RELEASE - FLOOD_LEAD && offset <= RELEASE + FLOOD_TAIL)
+          push_lane(int'((slice + when) % NUM_PORTS), fresh_addr(slice), when, 0, 1);
+      end
+
+    for (int group = 0; group < 3; group++) begin
+      wait_cycle(start + group * GROUP_GAP + RELEASE);
+      for (int slice = 3 * group; slice < 3 * group + 3 && slice < NUM_SLICES; slice++)
+        credit_hold[slice] = 0;
+    end
+    wait_answered(3000);
+
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      longint back = start + (slice / 3) * GROUP_GAP + RELEASE;
+      cas_lane heads[$];
+      cas_lane successors[$];
+      int flooded = 0;
+      longint latest = 0;
+      foreach (probe_lanes[index]) begin
+        cas_lane lane = probe_lanes[index];
+        if (slice_of(lane.addr) == slice && lane.accepted > back && lane.first_issue > back + IDLE_BOUND)
+          flooded++;
+      end
+      for (int pair = 0; pair < IDLE_PAIRS; pair++) begin
+        cas_lane chain[$];
+        lanes_of(lone[slice][pair], chain);
+        if (chain.size() == 1) begin
+          heads.push_back(chain[0]);
+          if (chain[0].last_id >= 0)
+            lone_entries[slice][chain[0].last_id] = 1;
+        end
+        lanes_of(chained[slice][pair], chain);
+        if (chain.size() == 3) begin
+          heads.push_back(chain[0]);
+          successors = {successors, chain[1], chain[2]};
+        end
+      end
+      if (heads.size() != 2 * IDLE_PAIRS || successors.size() != 2 * IDLE_PAIRS || flooded == 0) begin
+        fail($sformatf("idle past band: slice %0d did not take its waiting lanes and the flood after them", slice));
+        continue;
+      end
+      heads.sort(lane) with (lane.serial);
+      foreach (heads[index]) begin
+        cas_lane lane = heads[index];
+        int excess = int'(back - (lane.accepted + 3)) - LIMIT - 2;
+        if (excess < 780 || excess > 1000)
+          fail($sformatf("idle past band: %s has an excess of %0d when the credits came back, outside 780 to 1000", lane.name(), excess));
+        if (lane.first_issue < back || lane.first_issue > back + IDLE_BOUND)
+          fail($sformatf("idle past band: %s, waiting in entry %0d with an excess of %0d, reached the bank %0d cycles after the credits came back, expected 0 to %0d",
+                         lane.name(), lane.last_id, excess, lane.first_issue - back, IDLE_BOUND));
+        else if (index > 0 && lane.first_issue < heads[index - 1].first_issue)
+          fail($sformatf("idle past band: slice %0d sent %s before the older %s", slice, lane.name(), heads[index - 1].name()));
+        if (lane.first_issue - back > latest)
+          latest = lane.first_issue - back;
+      end
+      foreach (successors[index]) begin
+        cas_lane lane = successors[index];
+        if (lane.first_issue < back || lane.first_issue > back + IDLE_BOUND)
+          fail($sformatf("idle past band: %s, behind the head of its chain in entry %0d, waiting with an excess of %0d when the credits came back, reached the bank %0d cycles after the credits came back, expected 0 to %0d",
+                         lane.name(), lane.last_id, int'(back - (lane.accepted + 3)) - LIMIT - 2, lane.first_issue - back,
+                         IDLE_BOUND));
+        if (lane.last_id >= 0)
+          chain_entries[slice][lane.last_id] = 1;
+        if (lane.first_issue - back > latest)
+          latest = lane.first_issue - back;
+      end
+      $display("idle past band slice %0d: lone heads in entries %h, chains in entries %h, all at the bank by credits+%0d",
+               slice, lone_entries[slice], chain_entries[slice], latest);
+    end
+    end_probe();
+  endtask
+
+  // In every slice a head H of port 0 is NACKed twice while its successor P of port 1 waits behind it. Port 1 stops
+  // taking responses and its lanes fill its places at the top and its slots in every slice. Then, in every slice,
+  // lanes of port 1 take the low entries, a head Q of port 1 arrives, then H, then P, so that P lands in a chosen
+  // entry. P is promoted with an excess of about 505, below the overdue band, while Q, two cycles older, is not
+  // overdue either, so P must stay behind Q. Once port 1 takes responses again, its lanes must reach the bank in
+  // acceptance order in every slice.
+  task automatic promoted_below_band(int occupied[NUM_SLICES]);
+    localparam int LIMIT = 23;
+    localparam int NACKS = 2;
+    localparam int HEAD_PORT = 0;
+    localparam int FULL_PORT = 1;
+    localparam int TOP_PLACES = 5;
+    localparam int FILL_AT = 12;
+    localparam int FIRST_PLACE = 160;
+    localparam int STRIDE = 28;
+    localparam int REOPEN_AFTER = 20;
+    bit [ADDR_W-1:0] head_addr[NUM_SLICES];
+    bit [ADDR_W-1:0] older_addr[NUM_SLICES];
+    bit [ADDR_W-1:0] placed[NUM_SLICES][$];
+    longint start;
+    longint reopen;
+
+    write_register(AGE_LIMIT, LIMIT);
+    write_register(BACKOFF, LONGEST_BACKOFF);
+    begin_probe(2);
+    rsp_ready_pct[FULL_PORT] = 0;
+    start = cycle + 8;
+    for (int lane = 0; lane < TOP_PLACES; lane++)
+      push_lane(FULL_PORT, fresh_addr(NUM_SLICES - 1), start + FILL_AT);
+    for (int lane = 0; lane < EGRESS_PORT_LIMIT; lane++)
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        push_lane(FULL_PORT, fresh_addr(slice), start + 2 * FILL_AT);
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      longint base = start + FIRST_PLACE + slice * STRIDE;
+      head_addr[slice] = fresh_addr(slice);
+      older_addr[slice] = fresh_addr(slice);
+      nack_left[head_addr[slice]] = NACKS;
+      for (int lane = 0; lane < occupied[slice]; lane++) begin
+        placed[slice].push_back(fresh_addr(slice));
+        push_lane(FULL_PORT, placed[slice][lane], base + lane, 0, 1);
+      end
+      push_lane(FULL_PORT, older_addr[slice], base + occupied[slice], 0, 1);
+      push_lane(HEAD_PORT, head_addr[slice], base + occupied[slice] + 1, 0, 1);
+      push_lane(FULL_PORT, head_addr[slice], base + occupied[slice] + 2, 0, 1);
+    end
+
+    reopen = start + FIRST_PLACE + NUM_SLICES * STRIDE + FRESH_SAMPLE + NACKS * (2 + RETRY_SAMPLE + LONGEST_BACKOFF) + 2
+             + REOPEN_AFTER;
+    wait_cycle(reopen);
+    rsp_ready_pct[FULL_PORT] = 100;
+    wait_answered(2000);
+
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      cas_lane chain[$];
+      cas_lane older[$];
+      cas_lane waiting[$];
+      cas_lane successor;
+      longint answer;
+      int excess;
+      lanes_of(head_addr[slice], chain);
+      lanes_of(older_addr[slice], older);
+      if (chain.size() != 2 || older.size() != 1 || !answered_at.exists(chain[0].serial)) begin
+        fail($sformatf("below band: slice %0d did not take its head, successor and older head", slice));
+        continue;
+      end
+      successor = chain[1];
+      answer = answered_at[chain[0].serial];
+      excess = int'(answer - (successor.accepted + 3)) - LIMIT;
+      if (excess < 495 || excess > 508 || older[0].accepted + 2 != successor.accepted
+          || successor.first_issue < reopen || older[0].first_issue < reopen)
+        fail($sformatf("below band: in slice %0d %s, promoted with an excess of %0d, and %s did not both wait for a slot of port %0d",
+                       slice, successor.name(), excess, older[0].name(), FULL_PORT));
+      foreach (placed[slice][index]) begin
+        cas_lane lanes[$];
+        lanes_of(placed[slice][index], lanes);
+        waiting = {waiting, lanes};
+      end
+      waiting = {waiting, older[0], successor};
+      for (int index = 1; index < waiting.size(); index++)
+        if (waiting[index].first_issue < waiting[index - 1].first_issue) begin
+          fail($sformatf("below band: slice %0d sent %s (entry %0d) to the bank before the older %s (entry %0d), the successor promoted with an excess of %0d",
+                         slice, waiting[index].name(), waiting[index].last_id, waiting[index - 1].name(),
+                         waiting[index - 1].last_id, excess));
+          break;
+        end
+      $display("below band slice %0d: successor in entry %0d promoted with an excess of %0d, older head in entry %0d, at reopen+%0d and +%0d",
+               slice, successor.last_id, excess, older[0].last_id, older[0].first_issue - reopen, successor.first_issue - reopen);
+    end
+    rsp_ready_pct[FULL_PORT] = 100;
+    end_probe();
+  endtask
+
+  // heads and successors whose excess has passed the overdue band, and one promoted just below it
+  task automatic past_band();
+    int occupied[2][NUM_SLICES] = '{'{0, 3, 6, 9, 12, 15, 10, 21}, '{12, 15, 18, 21, 0, 3, 22, 9}};
+    for (int group = 0; group < 3; group++) begin
+      successor_behind_young_heads(3 * group, group == 2 ? 2 : 3, 60, 3);
+      successor_behind_young_heads(3 * group, group == 2 ? 2 : 3, 70, 2);
+    end
+    for (int group = 0; group < 3; group++) begin
+      linked_lane_read_back(3 * group, group == 2 ? 2 : 3, 3, 20, 20, 60);
+      linked_lane_read_back(3 * group, group == 2 ? 2 : 3, 8, 8, 2, 255);
+    end
+    idle_past_band(1);
+    idle_past_band(0);
+    promoted_below_band(occupied[0]);
+    promoted_below_band(occupied[1]);
     write_register(AGE_LIMIT, 64);
     write_register(BACKOFF, 8);
   endtask
