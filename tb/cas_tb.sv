@@ -2700,7 +2700,7 @@ module cas_tb;
       older_addr[slice] = fresh_addr(slice);
       nack_left[head_addr[slice]] = NACKS;
       for (int lane = 0; lane < occupied[slice]; lane++) begin
-        placed[slice].push_back(fresh_addr(slice));
+        placed[slice] = {placed[slice], fresh_addr(slice)};
         push_lane(FULL_PORT, placed[slice][lane], base + lane, 0, 1);
       end
       push_lane(FULL_PORT, older_addr[slice], base + occupied[slice], 0, 1);
