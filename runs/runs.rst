@@ -260,3 +260,15 @@ of placed runs are with ideal clocks.
      - as 020
      - 0 in 129 / 881 windows
      - as 020
+   * - :doc:`025-release-1.4`
+     - both
+     - cb70216
+     - empty build to GDS with the mended table (order and age of heads past 512 busy cycles), whole
+       sign-off of both levels at the release bars with the fault cases, PASS (lock compared in the
+       project's checkout); top global routing at a layer adjustment of 0.15
+     - +9.8 / +13.7
+     - 0
+     - +7.2 / +7.6
+     - 1 / 151 tracks over the adjusted capacity at global routing (none after detailed routing)
+     - 0 in 36 / 287 windows
+     - placed 39,924 / 55,447
