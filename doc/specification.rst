@@ -1678,7 +1678,9 @@ scripts once more on a deliberately bad input, and there each must fail:
 Targets
 -------
 
-The result column names the run. Runs 007 (slice, commit badb63d) and 011
+The result column gives the first layouts that met each target and names
+the run; the figures of the latest release are in the README's Targets
+table. Runs 007 (slice, commit badb63d) and 011
 (top, commit fec9d21, on the slice of run 007) are recorded in ``runs/``,
 "workload run" is the workload run of the testbench at commit fec9d21 with
 seed 1, and "own checks" are the scripts of Verification on those routed
