@@ -2332,6 +2332,24 @@ module cas_tb;
     lanes.sort(lane) with (lane.serial);
   endfunction
 
+  // one chain of lanes to a new address in each slice of the group, accepted one a cycle from start, whose head
+  // the bank NACKs nacks times at the longest backoff
+  task automatic hot_chains(int first_slice, int slices, int limit, int nacks, int lanes, output longint start,
+                            output bit [ADDR_W-1:0] addrs[$]);
+    write_register(AGE_LIMIT, limit);
+    write_register(BACKOFF, LONGEST_BACKOFF);
+    begin_probe(2);
+    start = cycle + 8;
+    addrs = {};
+    for (int slice = first_slice; slice < first_slice + slices; slice++) begin
+      bit [ADDR_W-1:0] addr = fresh_addr(slice);
+      addrs.push_back(addr);
+      nack_left[addr] = nacks;
+      for (int lane = 0; lane < lanes; lane++)
+        push_lane(slice % NUM_PORTS, addr, start + lane, 0, 1);
+    end
+  endtask
+
   // In every slice of the group a head H and its successor P arrive from one port in consecutive cycles. The bank
   // answers H 20 cycles after each attempt, three times with a NACK, so that P has waited about 860 busy cycles when
   // H's success is sampled at R. From 300 cycles before R a lane to a new address arrives in every cycle, and the bank
@@ -2348,18 +2366,8 @@ module cas_tb;
     longint start;
     longint success;
 
-    write_register(AGE_LIMIT, limit);
-    write_register(BACKOFF, LONGEST_BACKOFF);
-    begin_probe(2);
-    start = cycle + 8;
+    hot_chains(first_slice, slices, limit, nacks, 2, start, addrs);
     success = start + FRESH_SAMPLE + nacks * (LATE + RETRY_SAMPLE + LONGEST_BACKOFF) + LATE;
-    for (int slice = first_slice; slice < first_slice + slices; slice++) begin
-      bit [ADDR_W-1:0] addr = fresh_addr(slice);
-      addrs.push_back(addr);
-      nack_left[addr] = nacks;
-      push_lane(slice % NUM_PORTS, addr, start, 0, 1);
-      push_lane(slice % NUM_PORTS, addr, start + 1, 0, 1);
-    end
     age_order_flood(first_slice, slices, success - FLOOD_LEAD, success + FLOOD_TAIL);
     fork
       answer_heads(addrs, start + FRESH_SAMPLE, nacks + 1, LATE, LATE);
@@ -2485,18 +2493,8 @@ module cas_tb;
     longint start;
     longint retire;
 
-    write_register(AGE_LIMIT, limit);
-    write_register(BACKOFF, LONGEST_BACKOFF);
-    begin_probe(2);
-    start = cycle + 8;
+    hot_chains(first_slice, slices, limit, nacks, 3, start, addrs);
     retire = start + FRESH_SAMPLE + nacks * (late + RETRY_SAMPLE + LONGEST_BACKOFF) + last;
-    for (int slice = first_slice; slice < first_slice + slices; slice++) begin
-      bit [ADDR_W-1:0] addr = fresh_addr(slice);
-      addrs.push_back(addr);
-      nack_left[addr] = nacks;
-      for (int lane = 0; lane < 3; lane++)
-        push_lane(slice % NUM_PORTS, addr, start + lane, 0, 1);
-    end
     age_order_flood(first_slice, slices, retire - FLOOD_LEAD, retire + SUCCESSOR_SAMPLE + 2 + FLOOD_TAIL);
     answer_heads(addrs, start + FRESH_SAMPLE, nacks + 1, late, last);
     wait_answered(1000);
@@ -2734,7 +2732,7 @@ module cas_tb;
           || successor.first_issue < reopen || older[0].first_issue < reopen)
         fail($sformatf("below band: in slice %0d %s, promoted with an excess of %0d, and %s did not both wait for a slot of port %0d",
                        slice, successor.name(), excess, older[0].name(), FULL_PORT));
-      foreach (placed[slice][index]) begin
+      for (int index = 0; index < placed[slice].size(); index++) begin
         cas_lane lanes[$];
         lanes_of(placed[slice][index], lanes);
         waiting = {waiting, lanes};
