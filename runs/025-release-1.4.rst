@@ -13,8 +13,9 @@ which built both levels to GDS and ran the whole sign-off, in 1 hour
 The checkout lay away from the locked limits, so the lock check had
 nothing to compare; on the same files in the project's own checkout
 ``signoff run --only lock`` passed at both levels (2 of 2 items each).
-CI (``.ci/run``) passed from a fresh clone of 3f293bf, which adds bench
-cases only, with an empty home folder in 28 minutes 52 seconds.
+CI (``.ci/run``) passed from fresh clones with an empty home folder at
+3f293bf (28 minutes 52 seconds) and at 81d3eca (26 minutes 14 seconds),
+which add bench cases only.
 
 The defect
 ----------
