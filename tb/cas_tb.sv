@@ -25,6 +25,7 @@ module cas_tb;
   real period_ns = 1.25;
   string test_name = "random";
   int seed = 1;
+  int drain_epoch = 3000;
   longint cycle_limit = 40000;
   int core_resets = 0;
 
@@ -2550,9 +2551,11 @@ module cas_tb;
   // about 790. The flag of a lone head is set only by its own age, and that of a successor only by its own, because
   // the head before it turned in the cycle before. The third lane of a chain waits in the link macro and is judged by
   // its 20-bit age when it is read back. The credits then return under a flood of fresh lanes, and every waiting head,
-  // in acceptance order, and every later lane of a chain must reach the bank within IDLE_BOUND cycles.
-  localparam int IDLE_PAIRS = 8;
-  localparam int IDLE_BOUND = 100;
+  // in acceptance order, and every later lane of a chain must reach the bank within IDLE_BOUND cycles. The waiting
+  // heads fill the table, a chain's head and a lone head in turn, and the second call swaps the two. The bound stays
+  // below the flood's length, so a lane that is not aged misses it.
+  localparam int IDLE_PAIRS = TABLE_ENTRIES / 2;
+  localparam int IDLE_BOUND = 130;
 
   task automatic idle_past_band(bit chain_first);
     localparam int LIMIT = 0;
@@ -2897,9 +2900,9 @@ module cas_tb;
   // Every port offers a lane in every cycle to a random slice of its own set, and a lane goes to one of the
   // slice's hot addresses at times. Each epoch draws BACKOFF, AGE_LIMIT, the bank latency, the NACKs of each lane
   // and one slowly draining port, which takes a response only once in a few cycles and sends its lanes to two
-  // slices. The ports keep to a few limits, so that the wait of every lane has a bound.
+  // slices. The ports keep to a few limits, so that the wait of every lane has a bound. An epoch lasts
+  // drain_epoch cycles (+drain_epoch).
   localparam int DRAIN_LENGTH = 30000;
-  localparam int DRAIN_EPOCH = 3000;
   localparam int DRAIN_HOT = 2;
   localparam int DRAIN_HOT_PCT = 30;
   localparam int DRAIN_CHAIN = 4;
@@ -3021,8 +3024,8 @@ module cas_tb;
       end
 
       begin
-        for (int epoch = 0; epoch < DRAIN_LENGTH / DRAIN_EPOCH; epoch++) begin
-          longint epoch_end = cycle + DRAIN_EPOCH;
+        for (int epoch = 0; epoch < DRAIN_LENGTH / drain_epoch; epoch++) begin
+          longint epoch_end = cycle + drain_epoch;
           slow = epoch % NUM_PORTS;
           period = $urandom_range(2, DRAIN_PERIOD);
           for (int port = 0; port < NUM_PORTS; port++)
@@ -3070,6 +3073,12 @@ module cas_tb;
              probe_lanes.size(), over, WAIT_BOUND, longest, longest_lane == null ? "none" : longest_lane.name(),
              longest_lane == null ? 0 : longest_lane.accepted, longest_lane == null ? 0 : longest_lane.nacks);
     probe_lanes.delete();
+  endtask
+
+  // the slow drain alone, for the fault case of its bound
+  task automatic run_drain();
+    power_up_reset();
+    slow_clusters();
   endtask
 
   // AGE_LIMIT lowered under load, then slowly draining ports under random load
@@ -3846,6 +3855,7 @@ module cas_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("drain_epoch=%d", drain_epoch));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
     axil_phase = 1'($urandom);
@@ -3866,6 +3876,7 @@ module cas_tb;
       "both_reset": run_both_reset();
       "reset_xfer": run_reset_xfer();
       "random": run_random();
+      "drain": run_drain();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     drain();
