@@ -563,6 +563,8 @@ module cas_tb;
     bit either = (started_before && r_cycle >= reset_start && r_cycle <= reset_start + 6) || (ar_cycle >= reset_end - 1 && ar_cycle <= reset_end + 10);
     bit quiet = last_event[slice] < ar_cycle - QUIET_CYCLES && reset_end < ar_cycle - QUIET_CYCLES;
     string name = $sformatf("counter %0d of slice %0d", counter, slice);
+    // a read answered before the latest core reset began belongs to the epoch before it
+    int epoch = r_cycle < reset_start ? core_resets - 1 : core_resets;
 
     if (must_fail) begin
       reset_reads++;
@@ -592,17 +594,17 @@ module cas_tb;
       fail($sformatf("%s is %0d, expected %0d", name, data, bench_count(slice, counter)));
     if (quiet && counter >= 5 && !busy_since_reset[slice] && data != 0)
       fail($sformatf("%s is %0d with no traffic since the core reset", name, data));
-    if (quiet && counter >= 5 && seen_epoch[slice][counter] == core_resets && seen_cycle[slice][counter] > last_event[slice] && data != seen_count[slice][counter])
+    if (quiet && counter >= 5 && seen_epoch[slice][counter] == epoch && seen_cycle[slice][counter] > last_event[slice] && data != seen_count[slice][counter])
       fail($sformatf("%s moved from %0d to %0d with no traffic", name, seen_count[slice][counter], data));
-    if (seen_epoch[slice][counter] == core_resets && data < seen_count[slice][counter])
+    if (seen_epoch[slice][counter] == epoch && data < seen_count[slice][counter])
       fail($sformatf("%s went back from %0d to %0d", name, seen_count[slice][counter], data));
     // counter 5 counts only cycles in which the slice holds no credit, so it stays put over a span in which
     // the slice's bank never saw the slice's credits fall to the margin
-    if (quiet && counter == 5 && seen_epoch[slice][counter] == core_resets && seen_cycle[slice][counter] > credit_low_cycle[slice]
+    if (quiet && counter == 5 && seen_epoch[slice][counter] == epoch && seen_cycle[slice][counter] > credit_low_cycle[slice]
         && data != seen_count[slice][counter])
       fail($sformatf("%s moved from %0d to %0d while the slice held credits", name, seen_count[slice][counter], data));
     seen_count[slice][counter] = data;
-    seen_epoch[slice][counter] = core_resets;
+    seen_epoch[slice][counter] = epoch;
     seen_cycle[slice][counter] = ar_cycle;
   endfunction
 
@@ -2410,6 +2412,18 @@ module cas_tb;
     end_probe();
   endtask
 
+  // a port that takes no response: five lanes hold its places at the top from edge at, and lanes hold all its
+  // slots in every slice from the given number of cycles later
+  task automatic hold_port_slots(int port, longint at, int later);
+    localparam int TOP_PLACES = 5;
+    rsp_ready_pct[port] = 0;
+    for (int lane = 0; lane < TOP_PLACES; lane++)
+      push_lane(port, fresh_addr(NUM_SLICES - 1), at);
+    for (int lane = 0; lane < EGRESS_PORT_LIMIT; lane++)
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        push_lane(port, fresh_addr(slice), at + later);
+  endtask
+
   // In every slice a head H of port 0 is NACKed three times while its successor P of port 1 waits behind it. Port 1
   // stops taking responses, five of its lanes fill its places at the top and 16 more its slots in every slice. A head
   // Q of port 1 arrives 635 cycles after P and cannot issue. When H retires, P has waited about 790 busy cycles, and
@@ -2419,7 +2433,6 @@ module cas_tb;
     localparam int NACKS = 3;
     localparam int HEAD_PORT = 0;
     localparam int FULL_PORT = 1;
-    localparam int TOP_PLACES = 5;
     localparam int Q_AFTER = 635;
     localparam int FILL_AT = 12;
     localparam int REOPEN_AFTER = 20;
@@ -2431,7 +2444,6 @@ module cas_tb;
     write_register(AGE_LIMIT, LIMIT);
     write_register(BACKOFF, LONGEST_BACKOFF);
     begin_probe(2);
-    rsp_ready_pct[FULL_PORT] = 0;
     start = cycle + 8;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       head_addr[slice] = fresh_addr(slice);
@@ -2440,11 +2452,7 @@ module cas_tb;
       push_lane(HEAD_PORT, head_addr[slice], start + slice, 0, 1);
       push_lane(FULL_PORT, head_addr[slice], start + slice + 1, 0, 1);
     end
-    for (int lane = 0; lane < TOP_PLACES; lane++)
-      push_lane(FULL_PORT, fresh_addr(NUM_SLICES - 1), start + FILL_AT);
-    for (int lane = 0; lane < EGRESS_PORT_LIMIT; lane++)
-      for (int slice = 0; slice < NUM_SLICES; slice++)
-        push_lane(FULL_PORT, fresh_addr(slice), start + 2 * FILL_AT);
+    hold_port_slots(FULL_PORT, start + FILL_AT, FILL_AT);
     for (int slice = 0; slice < NUM_SLICES; slice++)
       push_lane(FULL_PORT, later_addr[slice], start + slice + 1 + Q_AFTER, 0, 1);
 
@@ -2551,21 +2559,20 @@ module cas_tb;
   // about 790. The flag of a lone head is set only by its own age, and that of a successor only by its own, because
   // the head before it turned in the cycle before. The third lane of a chain waits in the link macro and is judged by
   // its 20-bit age when it is read back. The credits then return under a flood of fresh lanes, and every waiting head,
-  // in acceptance order, and every later lane of a chain must reach the bank within IDLE_BOUND cycles. The waiting
-  // heads fill the table, a chain's head and a lone head in turn, and the second call swaps the two. The bound stays
-  // below the flood's length, so a lane that is not aged misses it.
-  localparam int IDLE_PAIRS = TABLE_ENTRIES / 2;
-  localparam int IDLE_BOUND = 130;
+  // in acceptance order, and every later lane of a chain must reach the bank within the bound. The waiting heads
+  // take the lowest entries, a chain's head and a lone head in turn; with 13 pairs they fill the table. The bound
+  // stays below the flood's length, so a lane that is not aged misses it.
+  localparam int IDLE_PAIRS_MAX = TABLE_ENTRIES / 2;
 
-  task automatic idle_past_band(bit chain_first);
+  task automatic idle_past_band(bit chain_first, int pairs, int bound);
     localparam int LIMIT = 0;
     localparam int FIRST_IDLE = 40;
-    localparam int RELEASE = FIRST_IDLE + 4 * IDLE_PAIRS + 3 + 2 + 790;
     localparam int FLOOD_LEAD = 4;
     localparam int FLOOD_TAIL = 140;
     localparam int GROUP_GAP = 150;
-    bit [ADDR_W-1:0] lone[NUM_SLICES][IDLE_PAIRS];
-    bit [ADDR_W-1:0] chained[NUM_SLICES][IDLE_PAIRS];
+    int release_after = FIRST_IDLE + 4 * pairs + 3 + 2 + 790;
+    bit [ADDR_W-1:0] lone[NUM_SLICES][IDLE_PAIRS_MAX];
+    bit [ADDR_W-1:0] chained[NUM_SLICES][IDLE_PAIRS_MAX];
     bit [TABLE_ENTRIES-1:0] lone_entries[NUM_SLICES] = '{default: '0};
     bit [TABLE_ENTRIES-1:0] chain_entries[NUM_SLICES] = '{default: '0};
     longint start;
@@ -2574,7 +2581,7 @@ module cas_tb;
     begin_probe(2);
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       credit_hold[slice] = 1;
-      for (int pair = 0; pair < IDLE_PAIRS; pair++) begin
+      for (int pair = 0; pair < pairs; pair++) begin
         lone[slice][pair] = fresh_addr(slice);
         chained[slice][pair] = fresh_addr(slice);
       end
@@ -2582,39 +2589,39 @@ module cas_tb;
     start = cycle + 8;
 
     // spenders, waiting lanes and the flood, in time order for every port
-    for (longint when = start; when <= start + 2 * GROUP_GAP + RELEASE + FLOOD_TAIL; when++)
+    for (longint when = start; when <= start + 2 * GROUP_GAP + release_after + FLOOD_TAIL; when++)
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
         int offset = int'(when - start) - (slice / 3) * GROUP_GAP;
         int place = offset - FIRST_IDLE;
         if (offset >= 0 && offset < BANK_CREDITS)
           push_lane(slice % NUM_PORTS, fresh_addr(slice), when);
-        if (place >= 0 && place < 4 * IDLE_PAIRS) begin
+        if (place >= 0 && place < 4 * pairs) begin
           int step = (place % 4 + (chain_first ? 0 : 3)) % 4;
           push_lane(slice % NUM_PORTS, step == 3 ? lone[slice][place / 4] : chained[slice][place / 4], when, 0, 1);
         end
-        if (offset >= RELEASE - FLOOD_LEAD && offset <= RELEASE + FLOOD_TAIL)
+        if (offset >= release_after - FLOOD_LEAD && offset <= release_after + FLOOD_TAIL)
           push_lane(int'((slice + when) % NUM_PORTS), fresh_addr(slice), when, 0, 1);
       end
 
     for (int group = 0; group < 3; group++) begin
-      wait_cycle(start + group * GROUP_GAP + RELEASE);
+      wait_cycle(start + group * GROUP_GAP + release_after);
       for (int slice = 3 * group; slice < 3 * group + 3 && slice < NUM_SLICES; slice++)
         credit_hold[slice] = 0;
     end
     wait_answered(3000);
 
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      longint back = start + (slice / 3) * GROUP_GAP + RELEASE;
+      longint back = start + (slice / 3) * GROUP_GAP + release_after;
       cas_lane heads[$];
       cas_lane successors[$];
       int flooded = 0;
       longint latest = 0;
       foreach (probe_lanes[index]) begin
         cas_lane lane = probe_lanes[index];
-        if (slice_of(lane.addr) == slice && lane.accepted > back && lane.first_issue > back + IDLE_BOUND)
+        if (slice_of(lane.addr) == slice && lane.accepted > back && lane.first_issue > back + bound)
           flooded++;
       end
-      for (int pair = 0; pair < IDLE_PAIRS; pair++) begin
+      for (int pair = 0; pair < pairs; pair++) begin
         cas_lane chain[$];
         lanes_of(lone[slice][pair], chain);
         if (chain.size() == 1) begin
@@ -2628,7 +2635,7 @@ module cas_tb;
           successors = {successors, chain[1], chain[2]};
         end
       end
-      if (heads.size() != 2 * IDLE_PAIRS || successors.size() != 2 * IDLE_PAIRS || flooded == 0) begin
+      if (heads.size() != 2 * pairs || successors.size() != 2 * pairs || flooded == 0) begin
         fail($sformatf("idle past band: slice %0d did not take its waiting lanes and the flood after them", slice));
         continue;
       end
@@ -2638,9 +2645,9 @@ module cas_tb;
         int excess = int'(back - (lane.accepted + 3)) - LIMIT - 2;
         if (excess < 780 || excess > 1000)
           fail($sformatf("idle past band: %s has an excess of %0d when the credits came back, outside 780 to 1000", lane.name(), excess));
-        if (lane.first_issue < back || lane.first_issue > back + IDLE_BOUND)
+        if (lane.first_issue < back || lane.first_issue > back + bound)
           fail($sformatf("idle past band: %s, waiting in entry %0d with an excess of %0d, reached the bank %0d cycles after the credits came back, expected 0 to %0d",
-                         lane.name(), lane.last_id, excess, lane.first_issue - back, IDLE_BOUND));
+                         lane.name(), lane.last_id, excess, lane.first_issue - back, bound));
         else if (index > 0 && lane.first_issue < heads[index - 1].first_issue)
           fail($sformatf("idle past band: slice %0d sent %s before the older %s", slice, lane.name(), heads[index - 1].name()));
         if (lane.first_issue - back > latest)
@@ -2648,10 +2655,10 @@ module cas_tb;
       end
       foreach (successors[index]) begin
         cas_lane lane = successors[index];
-        if (lane.first_issue < back || lane.first_issue > back + IDLE_BOUND)
+        if (lane.first_issue < back || lane.first_issue > back + bound)
           fail($sformatf("idle past band: %s, behind the head of its chain in entry %0d, waiting with an excess of %0d when the credits came back, reached the bank %0d cycles after the credits came back, expected 0 to %0d",
                          lane.name(), lane.last_id, int'(back - (lane.accepted + 3)) - LIMIT - 2, lane.first_issue - back,
-                         IDLE_BOUND));
+                         bound));
         if (lane.last_id >= 0)
           chain_entries[slice][lane.last_id] = 1;
         if (lane.first_issue - back > latest)
@@ -2674,7 +2681,6 @@ module cas_tb;
     localparam int NACKS = 2;
     localparam int HEAD_PORT = 0;
     localparam int FULL_PORT = 1;
-    localparam int TOP_PLACES = 5;
     localparam int FILL_AT = 12;
     localparam int FIRST_PLACE = 160;
     localparam int STRIDE = 28;
@@ -2688,13 +2694,8 @@ module cas_tb;
     write_register(AGE_LIMIT, LIMIT);
     write_register(BACKOFF, LONGEST_BACKOFF);
     begin_probe(2);
-    rsp_ready_pct[FULL_PORT] = 0;
     start = cycle + 8;
-    for (int lane = 0; lane < TOP_PLACES; lane++)
-      push_lane(FULL_PORT, fresh_addr(NUM_SLICES - 1), start + FILL_AT);
-    for (int lane = 0; lane < EGRESS_PORT_LIMIT; lane++)
-      for (int slice = 0; slice < NUM_SLICES; slice++)
-        push_lane(FULL_PORT, fresh_addr(slice), start + 2 * FILL_AT);
+    hold_port_slots(FULL_PORT, start + FILL_AT, FILL_AT);
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       longint base = start + FIRST_PLACE + slice * STRIDE;
       head_addr[slice] = fresh_addr(slice);
@@ -2766,8 +2767,10 @@ module cas_tb;
       linked_lane_read_back(3 * group, group == 2 ? 2 : 3, 3, 20, 20, 60);
       linked_lane_read_back(3 * group, group == 2 ? 2 : 3, 8, 8, 2, 255);
     end
-    idle_past_band(1);
-    idle_past_band(0);
+    idle_past_band(1, 8, 100);
+    idle_past_band(0, 8, 100);
+    idle_past_band(1, IDLE_PAIRS_MAX, 130);
+    idle_past_band(0, IDLE_PAIRS_MAX, 130);
     promoted_below_band(occupied[0]);
     promoted_below_band(occupied[1]);
     write_register(AGE_LIMIT, 64);
