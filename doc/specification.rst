@@ -1483,33 +1483,33 @@ that does differ (the lane data gate of the table and the slot gates of
 the ingress held open), and does. All four passed at commit 3e3cb27, on
 the RTL of fec9d21.
 
-Top mutant 107 of the draw with seed 3 ties the lane terms of the hot
-table's busy term to 1, so the busy-cycle counter of Age and order also
-runs while the slice is empty. Every stamp is used relative to the
-counter, the threshold or another stamp, and the two counters part only
-in cycles without a valid entry or a lane. The invariant lets the
+A mutant that ties the lane terms of the hot table's busy term to 1 (top
+mutant 107 of the draw with seed 3 before the table's mend, which the
+draws of the mended RTL no longer hold) lets the busy-cycle counter of Age
+and order run while the slice is empty. Every stamp is used relative to
+the counter, the threshold or another stamp, and the two counters part
+only in cycles without a valid entry or a lane. The invariant lets the
 mutant's counter, its threshold and every live stamp run ahead by one
-offset and keeps every other register equal. The counter leaves the
-table in the link word, so this proof stops at the table's ports and
-rests on two assumptions that it does not prove: a bank response names
-a valid entry, and a refill reads the link word written in the same busy
-period (a linked lane sits in a valid entry's chain, so the slice stays
-busy from the link to the read). The mutant reads that word with the
-offset added to its stamp. The SMT checker proves it by induction for a
-table of four entries. At the slice's 26 entries neither bit-level engine
-answered in 15 minutes and the induction gave no answer in 16 minutes, so
-the proof at the slice's depth is open.
-The fault case ties the busy term to 0.
+offset and keeps every other register equal. The counter leaves the table
+in the link word, so this proof stops at the table's ports and rests on
+two assumptions that it does not prove: a bank response names a valid
+entry, and a refill reads the link word written in the same busy period (a
+linked lane sits in a valid entry's chain, so the slice stays busy from
+the link to the read). The mutant reads that word with the offset added to
+its stamp. On the mended table the SMT induction proves it for a table of
+two entries in 23 seconds, but gives no answer at three entries in 20
+minutes or at four in 15, so the proof is open (``make proofs-open``). The
+fault case ties the busy term to 0.
 
-Slice mutants 100 and 91 of the draw with seed 3 widen the enable of the
+Slice mutants 100 and 90 of the draw with seed 3 widen the enable of the
 hot table's group clock gate, which also feeds the group gates of the issue
-arbiter and the retry queue: 100 ties it to 1, and 91 inverts its
+arbiter and the retry queue: 100 ties it to 1, and 90 inverts its
 successor term, so that it rises where no successor is valid and may fall
 where one is. The table proofs compare every output but that enable, which
 may only rise, and check that the table as written raises it with every
 output that the arbiter and the queue read under their own gates; the
 arbiter and queue proofs show that their gate held open changes nothing
-for such inputs. Mutant 91 is a widening only where a valid successor
+for such inputs. Mutant 90 is a widening only where a valid successor
 implies a valid entry, which holds in the states that a reset reaches with
 the slice's ingress in front of the table (the hold above), and not with a
 free lane input: at two entries the model checker finds a difference in
@@ -1519,8 +1519,9 @@ the lane from the slice's ingress as written, and asserts three invariants
 of the table as written that make the rest inductive: a valid successor or
 a refill under way belongs to a valid entry, the spare entry is not valid,
 and the entry that a lane finds through the same-address term is valid.
-It holds at the slice's 26 entries. Its fault case drops the valid-entry
-term of the enable.
+On the table as it stands neither engine decides it at the slice's 26
+entries in 15 minutes, so this proof is open as well (``make
+proofs-open``). Its fault case drops the valid-entry term of the enable.
 
 Each fault that the protocol models caught is a directed case of a run.
 The model cycles become offsets between one lane's table cycle and another

@@ -3,7 +3,7 @@
 // pick comes only with the table's group enable (table_active). u_written is the RTL; u_mutant is a copy
 // of it in which that gate's enable is tied to 1. The table guarantees the assumption (table_survivor
 // asserts it of the table as written). The arbiter reads table_active only in that enable, so the proof
-// covers every mutant that only widens table_active (slice mutants 91 and 100 of the sign-off draw with
+// covers every mutant that only widens table_active (slice mutants 90 and 100 of the sign-off draw with
 // seed 3): the arbiter cannot tell them apart.
 module arbiter_survivor
   import cas_pkg::*;

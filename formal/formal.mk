@@ -41,14 +41,14 @@ proof-ingress-fault:
 	$(call prove,ingress_fault) differs rtl/slice_ingress.sv 89 '(write_first | write_second)' "(1'b1)" \
 	    ingress_survivor.sv ingress_survivor
 
-# Slice mutants 100 and 91 of the draw with seed 3 widen the table's group enable, table_active: stuck at
+# Slice mutants 100 and 90 of the draw with seed 3 widen the table's group enable, table_active: stuck at
 # 1, and its successor term inverted. That output feeds only three group clock gates: the table's own,
 # the issue arbiter's and the retry queue's. The table proofs compare every output but table_active, which
 # may only rise, and assert that the table raises it with every output that the other two units read
 # under their gates; the arbiter and queue proofs show that their gate, tied open, changes nothing for
 # such inputs.
 #
-# Mutant 91 drops the successor term and adds its inverse, which raises the enable where no successor is
+# Mutant 90 drops the successor term and adds its inverse, which raises the enable where no successor is
 # valid; it is a widening only where a valid successor implies a valid entry. That holds in the states that
 # a reset reaches with the slice's ingress in front of the table, which offers no lane while the table's
 # lane stalls; with a free lane input it fails (the unheld case below, in frame 6 at two entries: a new
@@ -119,15 +119,15 @@ proof-sram-read-pin-fault:
 	$(call prove,sram_read_pin_fault) differs rtl/sram_128x64_2p.sv 31 '(read_enable)' "(1'b0)" sram_survivor.sv \
 	    sram_survivor model/fakeregfile_128x64.sv
 
-# Top mutant 107 of the draw with seed 3 (in u_slice4) ties 'in_valid | lane_valid' of the table's busy term
-# to 1, so the busy-cycle counter also runs while the slice is empty. Every stamp is used relative to the
-# counter, the threshold or another stamp, and the two counters part only while no entry is valid, so the
-# mutant's live stamps run ahead by one offset. The counter leaves the table in the link word, so the proof
-# stops at the table's ports and assumes, without proving it, that a bank response names a valid entry and
-# that a refill reads the link word written in the same busy period; the mutant reads it with the offset
-# added to its stamp. The proof runs at four entries by SMT induction, with its invariant stated per entry
-# and per pair. The induction proves the miter at two entries in 23 s, but gives no answer at three in 20
-# minutes or at four in 15. The fault case ties busy to 0.
+# The busy-term mutant (top 107 of the draw with seed 3 before commit 26ebbd9, in u_slice4) ties 'in_valid |
+# lane_valid' of the table's busy term to 1, so the busy-cycle counter also runs while the slice is empty.
+# Every stamp is used relative to the counter, the threshold or another stamp, and the two counters part only
+# while no entry is valid, so the mutant's live stamps run ahead by one offset. The counter leaves the table
+# in the link word, so the proof stops at the table's ports and assumes, without proving it, that a bank
+# response names a valid entry and that a refill reads the link word written in the same busy period; the
+# mutant reads it with the offset added to its stamp. The proof runs at four entries by SMT induction, with
+# its invariant stated per entry and per pair. The induction proves the miter at two entries in 23 s, but
+# gives no answer at three in 20 minutes or at four in 15. The fault case ties busy to 0.
 BUSY_DEPTH = 4
 proof-table-busy:
 	PROOF_ENGINE=induction $(call prove,table_busy) proved rtl/hot_table.sv 582 'in_valid | lane_valid' "1'b1" \

@@ -3,7 +3,7 @@
 // access or a release comes only with the table's group enable (table_active). u_written is the RTL;
 // u_mutant is a copy of it in which that gate's enable is tied to 1. The table guarantees that restriction
 // (table_survivor asserts it of the table as written). The queue reads table_active only in that enable,
-// so the proof covers every mutant that only widens table_active (slice mutants 91 and 100 of the
+// so the proof covers every mutant that only widens table_active (slice mutants 90 and 100 of the
 // sign-off draw with seed 3): the queue cannot tell them apart. The register files are read as their
 // behavioural model.
 module queue_survivor

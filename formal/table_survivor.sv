@@ -12,7 +12,7 @@
 // are equal only while it is valid; its allocation rewrites them.
 //
 // With ENTRY = -1 and ACTIVE_WIDENED the same miter serves the mutants that widen the table's group
-// enable (slice 100 and 91 of the draw with seed 3); for 91 it also starts from a reset, takes its lane
+// enable (slice 100 and 90 of the draw with seed 3); for 90 it also starts from a reset, takes its lane
 // from the slice's ingress (INGRESS_HOLDS) and asserts the reachable-state invariants at the end.
 module table_survivor
   import cas_pkg::*;
