@@ -57,7 +57,7 @@ bench:
 	done
 	@$(call report_runs,$(BENCH_DIR))
 
-# the wait bound of the slow drain, on the hot table of commit 35c8903 and on the project's own, in one long epoch
+# the wait bound of the slow drain, on the hot table of commit 35c8903 and on the project's own, in epochs of 15,000 cycles
 DRAIN_FAULT = tests/cases/faults/table_stamp_order.patch
 DRAIN_FAULT_DIR = $(BUILD)/drain_fault
 DRAIN_FAULT_RUN = +test=drain +drain_epoch=15000 +seed=2
