@@ -272,3 +272,15 @@ of placed runs are with ideal clocks.
      - 1 / 151 tracks over the adjusted capacity at global routing (none after detailed routing)
      - 0 in 36 / 287 windows
      - placed 39,924 / 55,447
+   * - :doc:`026-drain-bound-and-draws`
+     - both
+     - 71963fe
+     - testbench only (layouts those of 025): the slow drain's bound fails on the table before the mend in its
+       fault case; mutant draws of the default seed and seeds 2 and 3 at both levels, with the idle past-band
+       cases in every entry and the counter-read bookkeeping across a core reset mended
+     - as 025
+     - as 025
+     - as 025
+     - as 025
+     - as 025
+     - as 025
