@@ -10,11 +10,10 @@ BENCH_PERIOD_NS ?= 1.25
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS = model/fakeregfile_128x64.sv
 
-bench_sources = python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
 design_sources = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
 bench_only_sources = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
 
-# the bench under Verilator, built as the sign-off bench check builds it: folder, design sources
+# the bench under Verilator: folder, design sources
 define bench_build
 $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module cas_tb -o bench --Mdir $(1)/obj -j $(SIM_THREADS) \
@@ -39,7 +38,7 @@ endef
 # every run in the simulator, in four states
 sim:
 	rm -rf $(SIM_DIR) && mkdir -p $(SIM_DIR)
-	$(bench_sources) > $(SIM_DIR)/files.f
+	{ $(design_sources); $(bench_only_sources); } > $(SIM_DIR)/files.f
 	$(bench_runs) | while read -r args; do \
 	  name=$$(echo "$$args" | tr -d + | tr ' ' ,); \
 	  $(POPPY) sim -f $(SIM_DIR)/files.f -v $(CELL_MODELS) $(MACRO_MODELS) --top cas_tb --timescale 1ns/1ps \
