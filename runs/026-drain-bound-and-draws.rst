@@ -5,7 +5,8 @@ Run 026 changes only the testbench. Release 1.4 (commit cb70216, run 025)
 left three checks open: the wait bound of the slow-cluster run had never
 failed on a bad input, and neither the mutant draws with other seeds nor
 the DRC draws beyond the default had been run on the mended table and its
-layouts. The RTL and the layouts are those of run 025.
+layouts. The RTL and the layouts are those of run 025, and so are the
+layout pictures (``runs/pictures/``, files ending in ``_025``).
 
 The drain bound
 ---------------
@@ -22,9 +23,10 @@ cycles in which slice 6 found no oldest eligible head and fell back to the
 lowest entry: none in the first epoch, and from 177 to 441 in each later
 1,000 cycles once port 1 drained slowly into slice 6 (BACKOFF 0, AGE_LIMIT
 45), with 22 to 24 of the table's entries held. Fourteen more runs with
-BACKOFF held at 0 stayed below 500 cycles of wait, so the old table
-starves only when heads from an epoch with long backoffs meet a slowly
-draining port.
+BACKOFF held at 0 stayed below 500 cycles of wait. In the failing run the
+heads left from the first epoch, with BACKOFF 255, met the slowly draining
+port of the second; that this is what starves the old table was not shown
+beyond these runs.
 
 Commit e31941d adds ``+test=drain`` (the slow drain alone) and the
 plusarg ``+drain_epoch``, and ``tests/cases/faults/table_stamp_order.patch``
@@ -47,19 +49,25 @@ Draws of seeds 2 and 3
 ----------------------
 
 ``signoff run --only mutants --seed N`` at both levels, each in a copy of
-the tree. On the bench of 719e43e, whose idle past-band cases filled all 26
-entries in place of the first 16, the top's draw of seed 2 left survivor
-14 alone, where the bench of cb70216 had also left 24 (a promoted
+the tree. On the bench of 719e43e, whose idle past-band cases filled all
+26 entries in place of the first 16, the top's draw of seed 2 left
+survivor 14 alone, where the bench of 26f4b7e had also left 24 (a promoted
 successor's overdue flag dropped, entry 18 of slice 7) and 101 (the state
 gate of entry 20 shut in the cycles of its age event, so the flag never
 sets while the head waits idle); both sit above entry 15. But the top's
 default draw then left 104 (a lane read back from the link macro never
-marked overdue, entry 14 of slice 4), which the 16-entry cases catch: with
-26 heads waiting, the flood reaches a slice with gaps, and the lane that is
-not aged took one within the bound. Commit 71963fe runs the cases at both
+marked overdue, entry 14 of slice 4), which the 16-entry cases catch. With
+that mutant on, every lane of slice 4 was at the bank 124 cycles after the
+credits came back, within the bound: a lane that is not aged can still
+find a cycle without a fresh lane in the flood (an explanation from these
+figures, not traced cycle by cycle). Commit 71963fe runs the cases at both
 sizes, 8 pairs with the bound of 100 cycles as before and 13 pairs with a
-bound of 130 (the third lanes of the later slices reached the bank at up
-to 116 cycles).
+bound of 130. On that bench the latest lane of the 13-pair cases reached
+the bank exactly 130 cycles after the credits came back (slice 5, second
+call), with no margin, so commit 64544f7 sets their bound to 160
+cycles; mutant 24 of seed 2 reached the bank at 200 and 227 cycles, and
+101 fails on the bank protocol. The latest lane of the 8-pair cases is at
+46 cycles.
 
 The top's draw of seed 3 first stopped before any mutant: its run without
 a mutant failed ``reset_xfer`` on the RTL as the mutant flow reads it::
@@ -106,13 +114,17 @@ On the bench of 71963fe:
      - 18 of 20, one set aside
      - 9 and 100 (proved), 90 (proof open)
 
-Coverage on that bench: 605 of 605 lines and 185 of 185 branches at the
-top, 409 of 409 and 106 of 106 at the slice. The twelve runs also pass in
-the four-state simulator (``make sim``, 1 minute 21 seconds). The mend renumbered the draws: the slice's mutant 90 of seed 3,
-which inverts the successor term of the table's group enable, is the one
-named 91 before it, and the top's draw of seed 3 no longer holds the busy
-term's mutant (107 before the mend). The proofs of both stay open (``make
-proofs-open``), as run 025 found.
+On the bench of 64544f7 the default draws of both levels and the top's
+draw of seed 2 were run again and leave the same survivors (top 8, slice
+104, top 14); the slice's draws of seeds 2 and 3 and the top's of seed 3
+were not run again. Coverage on the bench of 71963fe: 605 of 605 lines and
+185 of 185 branches at the top, 409 of 409 and 106 of 106 at the slice.
+The twelve runs pass in the four-state simulator (``make sim``) on the
+benches of 71963fe and 5cd0ca5. The mend renumbered the draws: the slice's
+mutant 90 of seed 3, which inverts the successor term of the table's group
+enable, is the one named 91 before it, and the top's draw of seed 3 no
+longer holds the busy term's mutant (107 before the mend). The proofs of
+both stay open (``make proofs-open``), as run 025 found.
 
 DRC draws
 ---------
@@ -125,7 +137,9 @@ and the release run's default draws cover together: 78 of the slice's 147
 (24 and 18 new) and 395 of the top's 1,431 (108 new).
 
 CI (``.ci/run``) passed from a fresh clone of f3ee67c with an empty home
-folder in 36 minutes 15 seconds, beside the top's DRC draw.
+folder in 36 minutes 15 seconds, beside the top's DRC draw, and from one of
+5cd0ca5, the last commit that changes the bench or a make file, in 33
+minutes 34 seconds.
 
 Not run
 -------
