@@ -173,8 +173,9 @@ cycle ends at t+3 (no other lane ahead of it in the slice), the bank samples
 it at edge t+AGE_LIMIT+8, against t+6 as a fresh lane. A NACKed head whose
 backoff ends after it is aged is sampled at exactly R+5+b. A successor that
 is aged while its head is at the bank keeps its flag when it is promoted,
-and the bank samples it at exactly R+6, ahead of the fresh lanes, where R is
-the edge at which the slice samples the head's response.
+and the bank samples it at exactly R+6, ahead of the fresh lanes, when no
+eligible head is ahead of it in the order of Age and order. R is the edge
+at which the slice samples the head's response.
 
 Throughput
 ~~~~~~~~~~
@@ -550,15 +551,16 @@ a registered copy of AGE_LIMIT. The excess of a head or a successor is the
 threshold less its stamp, read as a signed 10-bit number, and equals its
 age less AGE_LIMIT less two. A lane is aged while its excess is 0 or more
 or it is overdue. A lane becomes overdue at the edge after its excess first
-reaches 512, and stays overdue, and a promoted successor keeps the flag. The
-excess of a lane that is not overdue is exact: a lane in the table is past
-its table cycle, so its excess is at least -256, and a lower AGE_LIMIT
-raises the excess by at most 255, so no lane steps over the band of 512 to
-767 in which it is marked overdue. An overdue lane is older than AGE_LIMIT+513
-busy cycles, so it is aged under every AGE_LIMIT. A lane read back from D is
-judged by its 20-bit age at the refill. It is overdue when that age exceeds
-the registered AGE_LIMIT plus 513, and its 10-bit stamp gives its excess
-from then on.
+reaches 512, and stays overdue, and a promoted successor keeps the flag.
+From the cycle in which its excess reaches 512, a head is ordered as an
+overdue head. The excess of a lane that is not overdue is exact: a lane in
+the table is past its table cycle, so its excess is at least -256, and a
+lower AGE_LIMIT raises the excess by at most 255, so no lane steps over the
+band of 512 to 767 in which it is marked overdue. An overdue lane is older
+than AGE_LIMIT+513 busy cycles, so it is aged under every AGE_LIMIT. A lane
+read back from D is judged by its 20-bit age at the refill. It is overdue
+when that age exceeds the registered AGE_LIMIT plus 513, and its 10-bit
+stamp gives its excess from then on.
 
 The order of the heads is kept as one bit for each pair of entries. A head
 that comes from a new lane is younger than every other head. A promoted
